@@ -1,0 +1,105 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and their tests
+.. ============================================================================
+
+=========================
+Chixoy-TDEC design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. Findings DR-1 to DR-17 come from that
+review. Cases R2-1 to R2-5 came up in later work that changed the
+architecture, and were reviewed in the same way. Testbench runs are named as
+the testbench names them, and flow checks by their script.
+
+The findings are listed in the following table.
+
+======  ==============================================  ========  ==============================================  ==========================
+ID      Failing case                                    Severity  Fix, or reason for none                         Covered by
+======  ==============================================  ========  ==============================================  ==========================
+DR-1    At 4 FIFO entries a slot is reused only about   serious   Depth 6, from a reuse time of 5 lane cycles     workload, burst74
+        5 lane cycles after its write, so 16 lanes at             and up to one more when a lane waits for its
+        full rate gave 12.8 blocks per cycle. Depth 6             partner. A late synchronizer resolution adds
+        still lost blocks when a synchronizer resolved            to that wait only for capture edges almost a
+        late while a lane waited for its partner.                 period apart, so depth 6 carries the full
+                                                                  rate at the nominal period, with no further
+                                                                  margin (specification, section 12).
+DR-2    One drop on lane A pairs A(n+1) with B(n)       serious   Resync on a drop, a reset or heads that         resync, resets
+        for good. A 400GE port carries one channel,               disagree on cws or chan. Both FIFOs are
+        so the channel check never fires.                         flushed and pairing restarts at a cws on both
+                                                                  lanes. Drops and resyncs are counted.
+DR-3    Clause 119 scrambles after transcoding, so the  serious   Marker lock and removal on the raw stream       markers, workload
+        header check saw scrambled nibbles, and                   first. A framing bit per channel selects
+        markers reached the header check before lock.             descrambling of the 257b block (Clause 119)
+                                                                  or of the payload stream (Clause 91).
+DR-4    A stall froze the port side of the context and  serious   Interface, delta and hold buffer registers on   mapper_pause, counters
+        sweep interfaces. A 3-cycle pause returned                the ungated clock, every request, write-back
+        extra copies of a context, and a visit during             and event qualified by the advance enable,
+        a stall added a delta twice.                              and a five-entry response hold buffer.
+DR-5    With map_ready registered, a one-cycle low      serious   map_ready drives a two-entry skid buffer        mapper_pause, sign-off
+        ready loses one beat and repeats the next.                directly, and its registered almost-full        timing at SS and FF
+                                                                  state is the stall.
+DR-6    Shifting a 0 through a reset synchronizer       serious   In scan_mode every domain reset is the raw      scan shift simulation
+        resets its domain, and a 1 in the stall flop              pin, and scan_en drives every clock gate's
+        closes the stage clocks.                                  test enable.
+DR-7    The column used 392 of 396 um, leaving 4 um     serious   Counter macros turned long side east-west in    floorplan check
+        for 128x64 macros 8.36 um by 33.6 um.                     one row, outline derived from the partition
+                                                                  area, channel, spine and strip.
+DR-8    core_clk from a south pin needs about 390 um    serious   Pin at mid-height on the east edge, trunk both  flat timing
+        of trunk to port 7, so insertion reached 480              ways on M7 between the reserved stripes,
+        to 690 ps against 595 ps, and branches drifted            branches balanced with wire.
+        up to 72 ps apart at FF.
+DR-9    The lane hold floor was taken at SS. At FF      minor     Window given at both corners, about 230 ps to   per-lane report
+        the tree shrinks while delay cells speed up               620 ps in SS terms.
+        about twice, so a path padded to 190 ps
+        failed FF hold by 17 ps.
+DR-10   Deltas were said to hold four sweep periods,    minor     At most one counter read every two cycles, so   counters
+        1,024 events, and counter reads could delay               a period is at most 256 cycles and 512
+        the sweep without bound. A clear could race a             events. Clears applied by the sweep through a
+        write-back of its row.                                    pending bit.
+DR-11   The partition's east edge was given about 770   minor     Context, sweep, settings and status pins moved  floorplan check
+        pins, where the count is about 830, above the             off the east edge (see R2-5). Partition height
+        765 of every second M4 and M6 track.                      in whole rows.
+DR-12   The free share of M7 ranged from 32.3% to       minor     Stripes counted from the west edge, share       floorplan check
+        33.9% with the stripe start.                              measured at the final width.
+DR-13   The spine could take the two spare cycles of    serious   Read latency 4 edges and write latency 2 edges  channel_pattern
+        the round trip. One extra write stage reads               fixed in the port before hardening, and the
+        stale context for the second A of                         spine meets them exactly. Every run asserts
+        A, B, C, D, E, F, A.                                      the read latency.
+DR-14   Error blocks were substituted before the        serious   Descrambler state from the received bits, and   errors
+        descrambler, so an invalid header on lane A               error blocks substituted after descrambling.
+        left lane B's good block with 58 wrong bits,
+        unflagged.
+DR-15   One global marker spacing cannot serve a 400GE  serious   Four marker profiles in the global settings,    markers
+        port and a breakout port at once.                         selected per channel by the channel map.
+DR-16   A counter read of a row with its write-back in  minor     The write-back is forwarded to the read.        counters
+        flight read the old value.
+DR-17   "Corrected" counted clean codewords too,        minor     The counter is defined as codewords delivered   counters
+        because the decoder gives no corrected flag.              without the uncorrectable flag, corrected or
+                                                                  clean.
+R2-1    After a resync a channel kept its lock and      serious   A resync marks all 16 channels of the port for  resync, resets
+        count, but the discarded blocks had moved its             relock, and each channel's next block restarts
+        marker positions. It removed data as markers              from the initial context and searches again.
+        until lock_bad misses in a row.
+R2-2    After an uncorrectable codeword, a resync gap   serious   A bad_history bit per channel, set by an        errors, resync
+        or gaining lock, the descrambler state holds              uncorrectable block, a relock, initialization
+        wrong or missing bits, so the first 58 bits of            and gaining lock. The next non-marker block
+        the next good block leave wrong, unflagged.               refills the state and leaves as error blocks.
+R2-3    In Clause 91 framing the transcoder dropped     serious   The kept nibble is descrambled with the state,  workload, errors
+        the high nibble of the scrambled type byte.               the full type is looked up, and the high
+        Rebuilding it unscrambled put 4 wrong bits                nibble is scrambled again with the earlier
+        into the stream, which the self-synchronous               bits of the stream (IEEE 802.3, Clause
+        descrambler then spread to the next 58 bits.              91.5.3.5).
+R2-4    Aligning the top's registers with the           serious   The top's registers are aligned with the        flat timing
+        partition pins puts them about 250 ps ahead               registers inside the partitions, with a skew
+        of the partitions' registers, which takes that            budget of 100 ps at SS and 70 ps at FF.
+        much from every port-to-spine path and far
+        exceeds 100 ps of skew.
+R2-5    With the context pins on the north edge, port   serious   The pins sit on the south edge within 40 um of  floorplan check
+        7's face the outline with no channel, and the             the spine. Port 0 faces the south strip and
+        partition is hardened once, so no copy can                ports 1 to 7 face the channels.
+        differ.
+======  ==============================================  ========  ==============================================  ==========================

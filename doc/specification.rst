@@ -1,0 +1,546 @@
+.. ============================================================================
+.. specification.rst : design, floorplan and clocking of Chixoy-TDEC
+.. ============================================================================
+
+=========================
+Chixoy-TDEC specification
+=========================
+
+1 Design
+========
+
+Chixoy-TDEC is an eight-port 256b/257b transcoding decoder on ASAP7 at
+1.0625 GHz. It sits between eight Reed-Solomon decoders and an ODUflex mapper
+and carries 3.2 Tb/s. Each port takes two lanes of 257b blocks and returns up
+to eight descrambled 66b blocks per core cycle, so the block sustains 16
+blocks per cycle. What is seen at the ports and registers is given in the
+Chixoy-TDEC interface document, and this document does not repeat it.
+
+The design has two levels. The port partition ``tdec_port`` is hardened once
+and placed eight times as ``u_port0`` to ``u_port7`` with no parameter
+override. The top ``tdec_top`` holds the spine logic, the channel map, the
+configuration decoder, the counter sweep and all 20 SRAM macros:
+
+* sixteen 32x46 register files, two per port, holding one 92-bit context word
+  per channel,
+* four 128x64 register files holding the four 64-bit counters of the 128
+  channels.
+
+2 Clocks, resets and modes
+==========================
+
+The block has 18 clocks and two modes. The clocks are listed in the following
+table.
+
+=================  ==========  =====  ============================================
+SDC clock          Source      Mode   Relation
+=================  ==========  =====  ============================================
+core_clk           core_clk    func   every port pipeline and the top
+lane_fclk0 to 15   lane_fclk   func   asynchronous to core_clk and to each other
+scan_clk           scan_clk    shift  shift only, through the root mux of every
+                                      tree
+=================  ==========  =====  ============================================
+
+The period of 0.941 ns covers 1.0625 GHz and the fastest lane clock at
++100 ppm (0.94108 ns). Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% OCV on cells and nets and 10% on the SRAMs, which have a
+typical view only. Setup uncertainty is 28 ps and hold uncertainty 10 ps.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer in the domain it resets (``tdec_reset_sync``). Every
+other register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset, and datapath registers that need no reset have none. A
+partition synchronizes its own copies of ``rst_n`` and of its two lane resets,
+and the top synchronizes ``rst_n`` for its own logic. A lane FIFO is held empty
+while either of its domains is in reset, and the core side sees the lane reset
+through a synchronizer into ``core_clk``.
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1. The root mux of every tree
+(``tdec_clock_mux``) selects ``scan_clk``, every domain reset comes straight
+from its pin through the bypass mux after the synchronizer, and ``scan_en``
+drives the test enable of every clock gate. Capture uses the functional clocks
+and is timed in func mode.
+
+3 Port datapath
+===============
+
+The units of a port are listed in data-flow order, from the west edge to the
+east edge, in the following table.
+
+===================  ===========================================================
+Unit                 Function
+===================  ===========================================================
+lane capture         264 flops per lane on the lane clock, in a column at the
+                     west edge
+crossing FIFO        LANE_FIFO_DEPTH entries of 264 bits per lane, Gray-coded
+                     pointers through two-flop synchronizers
+holding register     one per lane on core_clk, so that a lane never waits for
+                     its partner to free a FIFO slot
+pair read            takes one block from each holding register, checks cws and
+                     chan, runs the resync
+context              requests the channel's context, forwards updates still in
+                     flight, writes the updated context back
+marker lock          lock, count and removal on the raw 257b blocks
+descrambler          x^58 + x^39 + 1 on the 257b block (Clause 119 framing) or on
+                     the rebuilt payload stream (Clause 91 framing)
+header check         header bit, flags and kept type nibble
+expansion crossbar   four 66b blocks from each 257b block, 528 bits per cycle
+counter deltas       10-bit deltas per channel and counter, handed to the sweep
+output               two-entry skid buffer and the map_* registers at the east
+                     edge
+===================  ===========================================================
+
+The module ``tdec_lane_front`` holds the lane capture, both FIFOs, the lane
+synchronizers, the holding registers, the pair read and the resync. It hands
+the pipeline one pair at a time with a flag on the first pair after a resync
+or a reset.
+
+The pipeline from the pair read to the skid buffer advances as one. The stall
+is the skid buffer's registered almost-full state, and it gates the stage
+clocks through ``tdec_clock_gate``. ``map_ready`` is the only partition input
+that is not registered on arrival, because a registered ready would lose one
+beat and repeat the next. The context and counter interface registers, the
+delta registers and the context response hold buffer run on the ungated
+clock, and every request, write-back and counter event is qualified by the
+advance enable. The hold buffer has one entry for each request that can be in
+flight during a stall (four) and one for the pair in the update stage.
+
+4 Context round trip
+====================
+
+The statement of work allows 6 core cycles from the port's request register
+to its response register. The design uses 4, as shown in the following table.
+
+=====  ===============================================  ==================
+Edge   Register                                         Place
+=====  ===============================================  ==================
+0      request, ctx_rd_valid and ctx_rd_chan            port, south edge
+1      spine request register                           spine, beside the
+                                                        port's macros
+2      macro read address sample                        macro
+3      spine response register, with the channel map    spine
+       entry
+4      response, ctx_rd_data and ctx_rd_map             port, south edge
+=====  ===============================================  ==================
+
+The port is hardened once, so its read latency (4 edges) and write latency
+(2 edges, from ``ctx_wr_*`` through the spine write register to the macro
+write) are fixed in its RTL, and the spine meets them exactly. The two spare
+cycles are a margin for a redesign of the port and are not the spine's to
+take. One extra spine read stage would pair every block with the context of
+the pair before it.
+
+The forwarding window follows from these latencies. A pair's context arrives
+at edge 4, the lock and descrambler update takes one stage, and the write-back
+register loads at edge 5, five advance steps after the request. The macro then
+writes at edge 7. A pair issued ``k`` steps later samples the macro at edge
+``k + 2``, and a sample at the edge of the write returns the old data, so the
+pair reads stale data for ``k + 2 <= 7``, that is for ``k`` = 1 to 5. The port
+therefore compares the channel of every response with the write-backs of the
+five pairs before it and uses the newest match. Requests and write-backs are
+both issued only on advance, so the window counts advance steps and holds
+through a stall. The channel pattern A, B, C, D, E, A exposes a window one
+short, and A, B, C, D, E, F, A a spine write stage too many.
+
+The macro's clock-to-output is 218 ps (240 ps with the 10% derate), which
+leaves about 640 ps from edge 2 to edge 3 for the wire to the spine response
+register and the channel map mux.
+
+5 Counters and configuration
+============================
+
+The four 128x64 macros hold the corr, uncorr, hdr and loss counters, indexed by
+``{port, chan}``. The sweep visits one row per cycle, takes the selected port's
+deltas and adds them with one read-modify-write in each macro. A counter read
+takes the macro read port for one cycle and the visit waits. At most one
+counter read is taken every two cycles, so a sweep period is at most 256
+cycles. In that time a channel can see at most 512 invalid headers (two blocks
+per cycle), and fewer of every other event, so 10-bit deltas never wrap.
+
+A read of a row whose write-back is still in flight is forwarded from the
+write-back. A CLEAR sets one of 512 pending-clear bits, and the next visit of
+the row writes the deltas alone. The clear therefore never competes for the
+write port and is never undone by a write-back already in flight. The pending
+bit masks the stored value for reads.
+
+The configuration decoder takes one packet at a time from ``cfg_in_*``
+through a skid buffer, checks the whole address range against the header
+before any side effect, and answers on ``cfg_out_*``. The channel map lives in
+the spine, one slice of 16 entries beside each port, so the response register
+at edge 3 takes the entry with the macro data. Settings writes are forwarded to
+every port on ``pcfg_wr_*`` in the cycle after they commit.
+
+6 Interfaces
+============
+
+The top's ports, by edge, are listed in the following table. The names and
+bit layouts are given in the interface document.
+
+======  ==============================================================  ======
+Edge    Ports                                                           Pins
+======  ==============================================================  ======
+West    lane_fclk[15:0], lane_rst_n[15:0] and the lane{k}_* inputs,      4,256
+        lanes 0 to 15 from the south
+East    map{p}_* for ports 0 to 7 from the south, and core_clk at        4,313
+        mid-height between ports 3 and 4
+South   rst_n, cfg_in_*, cfg_out_*, scan_clk, scan_mode, scan_en,          106
+        scan_in[15:0], scan_out[15:0]
+======  ==============================================================  ======
+
+The partition's pins, by edge, are listed in the following table. The density
+is given at the height of the first synthesis (47.52 um), against every second
+track of the two pin layers.
+
+======  ==========================================  ====  =========  ============
+Edge    Pins                                        Pins  Layers     Density
+======  ==========================================  ====  =========  ============
+West    lane0_*, lane1_*, lane_fclk, lane_rst_n     532   M4, M6     11.2 per um
+                                                                     of 18.2
+East    map_*                                       539   M4, M6     11.3 per um
+                                                                     of 18.2
+South   ctx_*, cnt_*, pcfg_*, pstat_*, within 40    296   M3, M5     7.4 per um
+        um of the east end                                           of 24.3
+South   core_clk, rst_n and the scan pins, at the   9     M5
+        middle
+======  ==========================================  ====  =========  ============
+
+The lane pins of a partition sit at the heights of the top's lane pins, so each
+lane meets its partition with no top wire. The ``ctx_*``, ``cnt_*``,
+``pcfg_*`` and ``pstat_*`` pins (205, 45, 38 and 8) are too many to share the
+east edge with the map pins, so they sit on the south edge next to the spine.
+Port 0 then faces the south strip and ports 1 to 7 face the channels below
+them. On the north edge they would face the outline for port 7.
+
+7 Constraints
+=============
+
+Every port is constrained with both ``-min`` and ``-max``, as the reference
+page "I/O timing constraints in SDC syntax" explains in its section on always
+using min and max together. Every input is driven by BUFx4_ASAP7_75t_R and every
+output drives 4 fF. The port budgets of the top are listed in the following
+table.
+
+============  =====  ==============================  ===============  ===============
+Interface     Mode   Reference                       Input delay      Output delay
+============  =====  ==============================  ===============  ===============
+lane{k}_*     func   lane_fclk{k} edge at the pin    0 to 0.350 ns
+map{p}_*      func   mean core_clk arrival           0 to 0.420 ns    0 to 0.420 ns
+cfg_*         func   mean core_clk arrival           0 to 0.380 ns    0 to 0.380 ns
+scan_in/out   func   mean core_clk arrival           0 to 0.100 ns    0 to 0.100 ns
+every port    shift  mean scan_clk arrival           0 to 3.0 ns      0 to 3.0 ns
+============  =====  ==============================  ===============  ===============
+
+The lanes are source-synchronous, so their window is counted from the lane
+clock edge at the pin and the capture tree's insertion counts against it (see
+the reference page's section on source-synchronous interfaces and
+``set_max_delay``). The mapper and configuration interfaces are
+system-synchronous and are written against the mean arrival of ``core_clk`` at
+their registers. The scan pins carry no data in func mode and are constrained
+only so that no endpoint is left open.
+
+The partition's budgets follow from the top's and from the floorplan. They are
+listed in the following table.
+
+==========================  ==============================  ===============================
+Pins                        Budget                          Reason
+==========================  ==============================  ===============================
+lane0_*, lane1_*            0 to 0.350 ns at the pin        pins abut the top's pins
+map_*                       0 to 0.460 ns, both ways        420 ps at the top pin plus
+                                                            40 ps across the spine
+ctx_*, cnt_*, pcfg_*,       0 to 0.620 ns, both ways        of the 913 ps left after setup
+pstat_*, scan_*                                             uncertainty, the top takes
+                                                            620 ps for the spine and the
+                                                            partition keeps 293 ps
+==========================  ==============================  ===============================
+
+Crossings between a lane clock and ``core_clk`` are bounded with
+``set_max_delay -ignore_clock_latency`` of one destination period (0.941 ns)
+and ``set_false_path -hold``, and carry no clock groups. FIFO words are read
+only after the synchronized write pointer shows them, which takes at least one
+more core cycle than the bound. The raw resets ``rst_n`` and ``lane_rst_n``
+are bounded the same way from their pins. No multicycle or false path inside
+one clock is written.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The eight partitions form one column against the west edge, port 0 at the
+south, with a channel of width ``c`` between neighbours. The spine of width
+``s`` runs north-south between the column and the east edge, and the south
+strip of height ``t`` lies below the column. With partition height ``h`` and
+width ``w``, the outline is ``8h + 7c + t`` tall and ``w + s`` wide, and the
+statement of work asks for it to be twice as tall as wide::
+
+   h w = A
+   8h + 7c + t = 2 (w + s)
+   4h^2 + ((7c + t)/2 - s) h - A = 0
+
+``A`` is the partition's cell area over the utilization of 0.54, and ``h`` is
+rounded to whole rows of 0.27 um. The fixed sizes are the following:
+
+* ``c`` = 8.1 um (30 rows). At the spine each channel carries the 296
+  context, sweep, settings and status wires of the partition above it, and the
+  clock, reset and scan wires of its middle, about 306 in all. M2, M4 and M6
+  give 64 horizontal tracks per um, so 8.1 um is used to 60%. The statement of
+  work allows up to 12 um.
+* ``s`` = 24.03 um. It holds two 32x46 macros side by side for each port
+  (6.08 um wide each, 2 um halos and a 4.05 um gap) and a 5 um column of spine
+  registers and channel map next to the partition.
+* ``t`` = 24.03 um. It holds the four 128x64 macros turned so that their
+  33.6 um side runs east-west (8.36 um tall with halos of 2 um) and a row of
+  configuration and sweep logic above them.
+
+Each partition also has a 0.54 um ring between its core and its edge, so its
+outline is 1.08 um larger in each direction than ``h`` and ``w``. The floorplan
+script solves the equation with c = 8 um and s = t = 24 um and then snaps every
+size to whole rows and sites. The sizes at the plan's estimate and at the cell
+area of the first synthesis are listed in the following table.
+
+==============================  ====================  ====================
+Quantity                        Estimate              First synthesis
+==============================  ====================  ====================
+partition cell area             3,600 um2             5,265 um2
+A = cell area / 0.54            6,667 um2             9,750 um2
+h                               144 rows, 38.88 um    176 rows, 47.52 um
+w                               171.50 um             205.20 um
+partition outline               172.58 by 39.96 um    206.28 by 48.60 um
+top outline                     196.61 by 400.41 um   230.31 by 469.53 um
+height over width               2.04                  2.04
+==============================  ====================  ====================
+
+The margin ring and the row rounding leave the aspect within 2% of 2. The
+floorplan script recomputes every size from the synthesized cell area, so the
+figures follow the netlist.
+
+8.2 Macros and pins
+-------------------
+
+Each port's two 32x46 macros stand at the south end of that port's slice of
+the spine, next to its context pins, with their pins facing west. The mapper
+outputs cross the spine on M6 over the macros, which block M1 to M4, and on M4
+beside them. The four 128x64 macros stand in one row along the south edge with
+their pins facing north. The configuration, reset and scan pins of the top sit
+on the south edge east of that row.
+
+8.3 M7 reserve
+--------------
+
+Partitions route M1 to M6 and the top routes to M7. A third of the M7 tracks
+stays free across the whole outline for the chip's line-side buses, as
+routing blockages of 3.2 um width every 9.6 um, the first at the west edge.
+Each stripe covers 50 of every 150 M7 tracks (0.064 um pitch). The share is
+exactly one third where the width is a multiple of 9.6 um and otherwise
+depends on the last stripe, so it is measured at the final width. At 230.31 um
+there are 24 stripes, 76.8 um or 33.3% of the width, just above a third. The
+top's straps and signals both keep out of the stripes.
+
+9 Clock trees
+=============
+
+9.1 core_clk
+------------
+
+The ``core_clk`` pin sits at mid-height on the east edge, in the channel
+between ports 3 and 4. The trunk runs north and south along the spine on M7
+between the reserved stripes, so no partition pin is more than about 200 um
+of trunk from the root. Branches run west along the channels (and the south
+strip for port 0) to each partition's clock pin at the middle of its south
+edge, and are balanced with wire so that the match holds at FF as well as SS.
+The insertion budget of 595 ps from the block pin is planned as 250 ps in the
+top and 250 ps inside a partition.
+
+The top's own registers (spine, channel map, configuration and sweep) are
+aligned with the registers inside the partitions, not with the partition pins,
+because the context, sweep and settings paths run register to register across
+the boundary and their 620/293 ps split assumes both ends at the mean arrival.
+Aligned with the pins, the top's registers would be about 250 ps early, which
+would take that much from every port-to-spine path. Their branches therefore
+carry a delay of the partition's internal insertion, built from the same
+buffer types as the partition's tree so that it tracks between SS and FF. The
+skew budget across the hierarchy is given in the following table.
+
+==================================================  ======  ======
+Part                                                SS      FF
+==================================================  ======  ======
+partition pins, spread along the trunk              30 ps   20 ps
+registers inside one partition                      50 ps   30 ps
+top's registers against the partitions' mean        20 ps   20 ps
+internal latency
+total, against a limit of 100 ps                    100 ps  70 ps
+==================================================  ======  ======
+
+The mapper and configuration registers must also lie within 30 ps of the mean
+arrival, because the port budgets count from it.
+
+9.2 Lane trees
+--------------
+
+Each lane tree is built from its partition pin, which sits at the middle of
+that lane's half of the west edge. The 264 capture flops form the first
+balanced level, in a column beside the lane's pins, and the FIFO storage lies
+behind them. The plan is 150 ps insertion and 40 ps skew across the capture
+flops at SS, against limits of 350 ps and 80 ps. The insertion falls to about
+85 ps at FF.
+
+Hold on the lane inputs is fixed with delay cells on the data path inside the
+partition. With insertion ``L``, 5% OCV, the window of 0 to 350 ps and the
+capture flop's setup of about 35 ps at SS (hold about 0 ps at FF), the data
+path ``d`` from the pin must satisfy:
+
+* setup at SS: 350 + 1.05 d <= 941 + 0.95 L - 35 - 28, so d <= 638 ps at
+  L = 150 ps,
+* hold at FF: 0.95 d_FF >= 1.05 L_FF + 10, so d_FF >= 105 ps at L_FF = 85 ps.
+
+Delay cells run about 2.0 to 2.1 times faster at FF than at SS, against about
+1.8 times for the tree, so the FF floor is the binding one. In SS terms the
+window is about 220 ps to 638 ps, and padded paths are kept between 230 ps and
+620 ps for margin. The per-lane report gives the slack,
+insertion and skew of every lane at SS and FF.
+
+10 Power grid
+=============
+
+The partition grid has M1 and M2 rails on every row and M5 and M6 straps on a
+5.4 um pitch, with its supply pins on M6. The top adds M7 straps outside the
+reserved stripes, connected to the partitions' M6 and to the M5 and M6 straps
+of the spine and the strip. The static IR-drop limit of 3% is shared as 2%
+inside a partition and 1% in the top, because the two drops add along the path
+from the top's pins to a partition's cells. The SRAMs are taken at 2 mW for a
+32x46 and 4 mW for a 128x64 macro at full rate, 48 mW in all, and the cells at
+the activity of the workload run.
+
+11 Scan
+=======
+
+Scan flops replace every register after the floorplan. Each partition has two
+chains, from ``scan_in[1:0]`` to ``scan_out[1:0]``. The top stitches chain
+``2p + c`` from ``scan_in[2p+c]`` through a sixteenth of its own flops and then
+through partition ``p`` chain ``c`` to ``scan_out[2p+c]``, giving 16 chains.
+The items that keep shift working are listed in the following table.
+
+=====================  ==========================================================
+Item                   Purpose
+=====================  ==========================================================
+lockup latch           after the last flop of a chain on one clock tree wherever
+                       the chain crosses to another tree (lane, core or top)
+scan_en buffer tree    its own tree from the south pin along the spine to every
+                       partition, timed in shift mode
+reset bypass           in scan_mode each domain reset is the raw pin, so shifting
+                       through a synchronizer resets nothing
+clock-gate test        scan_en drives the test enable of every tdec_clock_gate,
+enable                 so a 1 shifted into the stall flop closes no stage clock
+=====================  ==========================================================
+
+The scan shift simulation shifts an alternating pattern through all 16 chains
+of the final netlist.
+
+12 Size
+=======
+
+The estimates are 25,000 cells for a partition and 15,000 for the top's own
+logic, and the locked ceilings are twice these. The crossing FIFO moves the
+size most, at 264 flops per entry per lane.
+
+LANE_FIFO_DEPTH follows from the time until a slot can be written again at full
+rate. A slot written at lane edge ``L`` is sampled by the first core edge after
+it, a fraction ``phi`` of a cycle later, passes the second synchronizer stage
+one cycle later, and is popped into the holding register at the next core edge,
+``L + 2 + phi``. The read pointer returns in ``1 - phi`` to the first lane edge,
+passes the second stage at ``L + 4``, and the slot can be written again at ``L +
+5``. The reuse time is therefore 5 lane cycles.
+
+A holding register is freed only when its pair leaves, so the lane whose blocks
+become visible one core edge before its partner's pops one cycle later, and its
+reuse time is 6. This holds in about a third of the phase relations. A
+synchronizer resolving a cycle late adds one cycle to the crossing it delays,
+but it adds to a partner wait only when the two lanes' capture edges lie more
+than one period, less the metastability window, apart. The worst case is
+therefore 6, and depth 6 carries a block in every lane cycle at the nominal
+period with no further margin. Depth 5 drops blocks in the phase relations with
+a partner wait, and depth 4 in all of them.
+
+LANE_FIFO_DEPTH is 6, the only depth in the accepted range of 4 to 6 that
+carries the full rate. The lane front end then holds about 4,300 flops per port
+(per lane 264 capture, 1,584 storage and 264 holding flops, and about 45 for
+control), with a 6:1 read multiplexer of 264 bits per lane. At this depth the
+first synthesis gives 31,268 cells for a partition, of which 10,489 are
+registers, so the estimate of 25,000 cells is corrected to about 31,000.
+
+The same count sets the mapper pause that the FIFOs absorb. At depth 6 and full
+rate at most one entry is spare, and none in the phase relations with a partner
+wait, so a pause of one cycle can drop blocks (see the interface document,
+section 7.5). The spare entry is regained only in a lane cycle without a block.
+Depth 7, or a second holding entry per lane, would cover one late resolution in
+every phase relation and one stalled cycle at full rate, but lies outside the
+accepted range.
+
+13 Synthesis results
+====================
+
+The figures of the first synthesis are listed in the following table.
+
+========================  =====================================  ===================
+Figure                    Target                                 First synthesis
+========================  =====================================  ===================
+tdec_port cells           about 25,000, at most 50,000           to be filled from
+                                                                 the first synthesis
+tdec_port cell area       about 3,600 um2                        to be filled from
+                                                                 the first synthesis
+tdec_top own cells        about 15,000, at most 30,000           to be filled from
+                                                                 the first synthesis
+SLVT share                at most 25%                            to be filled from
+                                                                 the first synthesis
+partition outline         from section 8.1                       to be filled from
+                                                                 the first synthesis
+top outline               from section 8.1                       to be filled from
+                                                                 the first synthesis
+========================  =====================================  ===================
+
+14 Measurements
+===============
+
+The statement of work's targets that sign-off does not measure are measured
+by the project's own runs and scripts, listed in the following table.
+
+===========================================  ============================================
+Measurement                                  Run or script
+===========================================  ============================================
+blocks per cycle, at least 15.98, no drop    workload run (FIGURE blocks_per_cycle)
+no drop at 74% load, lanes 100 ppm off       burst74 run
+lane setup and hold slack, insertion, skew   per-lane report, SS and FF
+core_clk insertion and skew across levels    flat timing, SS and FF
+utilization, channels, aspect, free M7,      floorplan check
+pin sides, macro orientation
+every chain shifts                           scan shift simulation
+no control output unknown after reset        four-state simulation
+===========================================  ============================================
+
+The SRAMs have a typical view only, so every figure that rests on their timing
+or power is an estimate.
+
+15 Risks
+========
+
+The main risks are listed in the following table.
+
+==========================================  =================================================
+Risk                                        Handling
+==========================================  =================================================
+hold on 4,224 lane input bits, with the     delay cells inside the window of section 9.2,
+eye closing at each forwarded edge          per-lane report at SS and FF
+map_ready fanout of about 1,100 loads in    buffer tree planned from the east pins, timed at
+the 460 ps partition budget                 SS and FF
+pin density at the partition edges          pins on every second track, context pins on the
+                                            south edge
+M5 and M6 congestion in the crossbar        54% utilization, congestion checked at global
+                                            placement
+spine wiring under the M7 reserve           context paths kept within their 620 ps share
+no FIFO entry spare at full rate in some    a mapper pause at full rate can drop and resync,
+phase relations                             and every drop is counted
+==========================================  =================================================
+
+The first placed run of ``tdec_port`` at SS, with scan flops, clock gates, OCV
+and uncertainty, must come within 5% of the period before the flow goes on.
