@@ -1,0 +1,113 @@
+# ============================================================================
+# settings.tcl : layout settings shared by both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform and views
+# ----------------------------------------------------------------------------
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+set vt_tags   {R L}
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { set _ $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list \
+    $platform/lef/fakeregfile_32x46.lef \
+    $platform/lef/fakeregfile_128x64.lef]
+
+# Setup at SS, hold also at FF
+foreach {corner tag} {slow SS fast FF} {
+    set ${corner}_libs {}
+    foreach vt $vt_tags {
+        lappend ${corner}_libs \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+}
+set macro_libs [list \
+    $lib_dir/fakeregfile_32x46.lib \
+    $lib_dir/fakeregfile_128x64.lib]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site           asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+set utilization    0.54
+
+# The outline is sized for the final layout. Beyond the scan flops, which
+# are counted exactly, port buffers and placement repair add about 6% and
+# the clock tree and hold buffers about 5% more.
+set repair_growth  0.06
+set tree_growth    0.05
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# Pins stay clear of the straps, which end at the core
+set core_margin    0.54
+
+# ----------------------------------------------------------------------------
+# Top floorplan
+# ----------------------------------------------------------------------------
+
+# Channel, spine and strip in whole rows and sites
+set top_channel     8.100
+set top_spine      24.030
+set top_strip      24.030
+set top_margin      1.080
+set macro_halo      2.000
+set spine_logic     5.022
+set spine_gap       4.050
+set strip_gap       4.050
+
+# Stripes of M7 kept free for the chip's own buses
+set reserve_layer   M7
+set reserve_width   3.200
+set reserve_pitch   9.600
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width     0.018
+set rail_pitch     0.540
+set m5_width       0.120
+set m5_spacing     0.072
+set m5_pitch       5.400
+set m5_offset      0.300
+set m6_width       0.288
+set m6_spacing     0.096
+set m6_pitch       5.400
+set m6_offset      0.513
+
+# Top straps on M7 lie between the reserved stripes
+set m7_width       0.544
+set m7_spacing     0.096
+set m7_offset      4.800
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.68
+set capture_density   0.55
+set top_place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# OCV on cells and nets, wider on the macros' typical-only views
+set derate_early       0.95
+set derate_late        1.05
+set macro_derate_early 0.90
+set macro_derate_late  1.10
+set macro_masters      {fakeregfile_32x46 fakeregfile_128x64}

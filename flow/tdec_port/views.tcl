@@ -1,0 +1,37 @@
+# ============================================================================
+# views.tcl : abstract and timing view of the placed partition
+# ============================================================================
+
+source [file dirname [info script]]/../common.tcl
+
+# One corner a session: with two loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+set corner $::env(CORNER)
+read_views $corner
+read_db $build_dir/place.odb
+
+# The driving cell on the clock pins would count into every arc of the model
+set source [open $::env(SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set view_sdc $build_dir/views_$corner.sdc
+set channel [open $view_sdc w]
+foreach line $lines {
+    if {![string match "*set_driving_cell*" $line]} { puts $channel $line }
+}
+close $channel
+read_sdc $view_sdc
+source $platform/setRC.tcl
+
+# The top derates the partition as a whole
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+
+estimate_parasitics -placement
+write_timing_model -library_name tdec_port_$corner -cell_name tdec_port $build_dir/tdec_port_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/tdec_port.lef
+}

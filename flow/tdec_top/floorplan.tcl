@@ -1,0 +1,201 @@
+# ============================================================================
+# floorplan.tcl : top outline, partitions, macros, pins and grid
+# ============================================================================
+
+source [file dirname [info script]]/../common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design tdec_top
+apply_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double($::dbu)} }
+
+# Instances of one master, ordered by their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set partitions [instances_of tdec_port]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set count [llength $partitions]
+
+# Column of partitions with the south strip below and the spine to the east
+set die_width  [expr {$partition_width + $top_spine}]
+set die_height [expr {$top_strip + $count * $partition_height + ($count - 1) * $top_channel}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $top_margin [expr {$die_width - $top_margin}] $die_height]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# One column against the west edge, port 0 at the south. Instance names
+# end in the port number, so dictionary order is port order.
+set index 0
+foreach inst $partitions {
+    set y [expr {$top_strip + $index * ($partition_height + $top_channel)}]
+    place_inst -name [$inst getName] -location [list 0 $y] -orientation R0 -status FIRM
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Context macros
+# ----------------------------------------------------------------------------
+
+# Each port's two 32x46 macros stand side by side in the spine at the south
+# end of that port, next to its context pins, with the pins facing west.
+# The generate index in their names gives the port.
+set context_width [microns [[$db findMaster fakeregfile_32x46] getWidth]]
+foreach inst [instances_of fakeregfile_32x46] {
+    if {![regexp {g_spine\\?\[([0-9]+)\\?\]\.u_spine\.u_ram_(lo|hi)} [$inst getName] -> port half]} {
+        error "context macro [$inst getName] names no port"
+    }
+    set x [expr {$partition_width + $spine_logic}]
+    if {$half eq "hi"} { set x [expr {$x + $context_width + $spine_gap}] }
+    set y [expr {$top_strip + $port * ($partition_height + $top_channel) + $macro_halo}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Counter macros
+# ----------------------------------------------------------------------------
+
+# One row along the south edge, long side east-west, pins facing north to
+# the sweep logic.
+set counter_master [$db findMaster fakeregfile_128x64]
+set counter_length [microns [$counter_master getHeight]]
+set x $macro_halo
+foreach inst [instances_of fakeregfile_128x64] {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$top_margin + $macro_halo}]] -orientation R270
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $counter_length + $strip_gap}]
+}
+set strip_pins_from [expr {$x - $strip_gap + $macro_halo}]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# A port wired straight to a partition pin on the partition's west edge
+# takes a copy of that pin's shape, which lies on the die edge, so the lane
+# meets its partition with no top wire. One on the east edge takes the
+# layer and height of its partition pin, so its wire crosses the spine
+# straight.
+set partition_set [lmap inst $partitions { $inst getName }]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni $partition_set} continue
+        set box   [$iterm getBBox]
+        set edges [$inst getBBox]
+        set mpin  [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        if {[$box xMin] == [$edges xMin]} {
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $pin setPlacementStatus FIRM
+        } elseif {[$box xMax] == [$edges xMax]} {
+            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+                -location [list $die_width $y] -force_to_die_boundary
+        }
+    }
+}
+
+# core_clk at mid-height of the east edge, in the channel between the two
+# halves of the column
+set lower [[lindex $partitions [expr {$count / 2 - 1}]] getBBox]
+set upper [[lindex $partitions [expr {$count / 2}]] getBBox]
+set middle [microns [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+place_pin -pin_name core_clk -layer M6 -location [list $die_width $middle] -force_to_die_boundary
+
+# Configuration, reset and scan on the south edge, east of the counter row
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend ports [$bterm getName] }
+}
+set ports [lsort -dictionary $ports]
+place_pin_row $ports bottom $strip_pins_from [expr {$die_width - 1.0}] {M3 M5}
+
+# ----------------------------------------------------------------------------
+# M7 reserve
+# ----------------------------------------------------------------------------
+
+# A third of the M7 tracks stays free over the whole outline, counted from
+# the west edge so that the share holds at any width.
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserve_pitch}]} {
+    set right [expr {min($x + $reserve_width, $die_width)}]
+    create_obstruction -layer $reserve_layer -region [list $x 0 $right $die_height]
+}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps sit between the reserved stripes
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $reserve_pitch -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Partitions bring their grid up to M6. The macros have M4 rails, which the
+# counter macros' turn makes vertical, so those are reached from M6.
+define_pdn_grid -name partitions -macro -cells tdec_port -voltage_domains CORE -halo 0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name context -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid context -layers {M4 M5}
+define_pdn_grid -name counters -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid counters -layers {M4 M6}
+pdngen
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set channel [open $report_dir/floorplan.txt w]
+puts $channel "die_um            [format %.3f $die_width] x [format %.3f $die_height]"
+puts $channel "aspect            [format %.3f [expr {$die_height / $die_width}]]"
+puts $channel "partition_um      [format %.3f $partition_width] x [format %.3f $partition_height]"
+puts $channel "channel_um        $top_channel"
+puts $channel "spine_um          $top_spine"
+puts $channel "strip_um          $top_strip"
+close $channel
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
