@@ -1,0 +1,110 @@
+{
+  "top": "tdec_port",
+  "files": [
+    "rtl/tdec_pkg.sv",
+    "rtl/tdec_clock_gate.sv",
+    "rtl/tdec_clock_mux.sv",
+    "rtl/tdec_counter_deltas.sv",
+    "rtl/tdec_crossbar.sv",
+    "rtl/tdec_ctx_fetch.sv",
+    "rtl/tdec_descrambler.sv",
+    "rtl/tdec_lane_fifo.sv",
+    "rtl/tdec_lane_front.sv",
+    "rtl/tdec_marker_lock.sv",
+    "rtl/tdec_port.sv",
+    "rtl/tdec_port_pipe.sv",
+    "rtl/tdec_port_settings.sv",
+    "rtl/tdec_reset_sync.sv",
+    "rtl/tdec_skid.sv",
+    "rtl/tdec_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "lane_fclk[0]",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "lane_fclk[1]",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tdec_tb",
+    "files": [
+      "rtl/tdec_cfg_decoder.sv",
+      "rtl/tdec_cfg_skid.sv",
+      "rtl/tdec_cnt_ram.sv",
+      "rtl/tdec_cnt_sweep.sv",
+      "rtl/tdec_ctx_ram.sv",
+      "rtl/tdec_init_sweep.sv",
+      "rtl/tdec_settings.sv",
+      "rtl/tdec_spine_port.sv",
+      "rtl/tdec_status.sv",
+      "rtl/tdec_top.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeregfile_32x46.sv",
+      "tb/models/AO22x2_ASAP7_75t_R.sv",
+      "tb/models/ICGx2_ASAP7_75t_R.sv",
+      "tb/models/INVx2_ASAP7_75t_R.sv",
+      "tb/tdec_tb_pkg.sv",
+      "tb/tdec_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=burst74",
+      "+test=mapper_pause",
+      "+test=channel_pattern",
+      "+test=resets",
+      "+test=resync",
+      "+test=errors",
+      "+test=markers",
+      "+test=config",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tdec_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE 802.3, Clause 91",
+      "IEEE 802.3, Clause 119",
+      "I/O timing constraints in SDC syntax"
+    ]
+  }
+}

@@ -1,0 +1,101 @@
+# ============================================================================
+# tdec_port.toml : sign-off configuration of the port partition
+# ============================================================================
+
+include = "signoff/tdec_port.limits.toml"
+design  = "designs/tdec_port.json"
+
+[files]
+synth = "build/tdec_port/synth.v"
+odb   = "build/tdec_port/final.odb"
+gds   = "build/tdec_port/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tdec_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tdec_port_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's
+# ----------------------------------------------------------------------------
+
+# The lane pins abut the top's, so the top's window holds at the pin
+[[timing.port]]
+name     = ["lane*_data", "lane*_valid", "lane*_cws", "lane*_uncorr", "lane*_chan"]
+modes    = ["func"]
+input_ns = [0.0, 0.350]
+against  = "pin"
+
+# The top's 420 ps plus 40 ps to cross the spine
+[[timing.port]]
+name      = ["map_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+# Register to register with the top, which takes 620 ps and leaves 293 ps here
+[[timing.port]]
+name      = ["ctx_*", "cnt_*", "pcfg_*", "pstat_*", "scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_front.gen_lane[*].u_fifo.write_code", "u_front.gen_lane[*].u_fifo.read_code", "u_front.gen_lane[*].u_fifo.drop_code"]
+reason = "Gray write and read pointers and the Gray drop count, each through a tdec_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_front.gen_lane[*].u_fifo.storage"]
+reason = "FIFO words, loaded into the holding register only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "lane_rst_n"]
+modes  = ["func"]
+reason = "raw asynchronous resets, taken only by their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.sync_stage2"]
+modes  = ["func"]
+reason = "the synchronized core reset asserts the lane-side copies asynchronously and is released by them in each lane clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "lane_rst_n"]
+modes  = ["shift"]
+reason = "in scan_mode the bypass muxes pass the reset pins straight to the flops, timed against scan_clk"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
