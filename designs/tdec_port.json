@@ -83,6 +83,9 @@
       "+test=markers",
       "+test=config",
       "+test=counters"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

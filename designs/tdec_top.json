@@ -152,6 +152,9 @@
       "+test=markers",
       "+test=config",
       "+test=counters"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
