@@ -97,6 +97,8 @@ module tdec_lane_fifo
   logic             full;
   logic             write_take;
   logic             write_drop;
+  logic [3:0]       read_pointer;
+  logic [3:0]       read_code;
 
   tdec_sync #(.WIDTH(4)) u_read_sync (
     .clk      (lane_clk),
@@ -144,8 +146,6 @@ module tdec_lane_fifo
   logic [2:0] drop_code_core;
   logic [2:0] drop_value_core;
   logic [2:0] drop_seen;
-  logic [3:0] read_pointer;
-  logic [3:0] read_code;
   logic [3:0] read_pointer_next;
 
   tdec_sync #(.WIDTH(4)) u_write_sync (
