@@ -155,7 +155,9 @@ module tdec_lane_front
   // ==========================================================================
 
   logic [1:0]                hold_full;
+  logic [1:0]                hold_count [2];
   logic [LANE_WORD_BITS-1:0] hold_word [2];
+  logic [LANE_WORD_BITS-1:0] hold_next [2];
   logic                      in_step;
   logic [1:0]                ready_seen;
   logic                      lanes_ready;
@@ -199,27 +201,45 @@ module tdec_lane_front
   assign take       = pair_pop & pair_valid;
 
   // Holding registers
+  // Each lane holds two words, so a lane whose block arrives first pops its
+  // FIFO without waiting for the partner. The slot is then free again five
+  // lane cycles after its write, one under the depth even when a synchronizer
+  // resolves a cycle late.
   for (genvar k = 0; k < 2; k++) begin : gen_hold
 
-    assign discard[k] = hold_full[k] & ~flush & (~accept | (~in_step & ~hold_word[k][LW_CWS]));
-    assign leave[k]   = take | discard[k];
-    assign pop[k]     = head_valid[k] & ~flush & (~hold_full[k] | leave[k]);
+    logic advance_next;
+
+    assign hold_full[k] = hold_count[k] != 2'd0;
+    assign discard[k]   = hold_full[k] & ~flush & (~accept | (~in_step & ~hold_word[k][LW_CWS]));
+    assign leave[k]     = take | discard[k];
+    assign pop[k]       = head_valid[k] & ~flush & ((hold_count[k] != 2'd2) | leave[k]);
+    assign advance_next = leave[k] & (hold_count[k] == 2'd2);
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        hold_full[k] <= 1'b0;
+        hold_count[k] <= 2'd0;
       end else if (flush) begin
-        hold_full[k] <= 1'b0;
-      end else if (pop[k]) begin
-        hold_full[k] <= 1'b1;
-      end else if (leave[k]) begin
-        hold_full[k] <= 1'b0;
+        hold_count[k] <= 2'd0;
+      end else if (pop[k] && !leave[k]) begin
+        hold_count[k] <= hold_count[k] + 2'd1;
+      end else if (leave[k] && !pop[k]) begin
+        hold_count[k] <= hold_count[k] - 2'd1;
       end
     end
 
+    // Head word
     always_ff @(posedge core_clk) begin
-      if (pop[k]) begin
+      if (advance_next) begin
+        hold_word[k] <= hold_next[k];
+      end else if (pop[k] && (!hold_full[k] || leave[k])) begin
         hold_word[k] <= head_word[k];
+      end
+    end
+
+    // Second word
+    always_ff @(posedge core_clk) begin
+      if (pop[k] && (hold_count[k] == 2'd1 && !leave[k] || advance_next)) begin
+        hold_next[k] <= head_word[k];
       end
     end
 
@@ -253,10 +273,11 @@ module tdec_lane_front
 
   for (genvar k = 0; k < 2; k++) begin : gen_drop
 
-    logic       held_lost;
     logic [4:0] flushed;
 
-    assign held_lost = hold_full[k] & ~take;
+    logic [1:0] held_lost;
+
+    assign held_lost = hold_count[k] - 2'(take);
     assign flushed   = (flush && core_ready[k]) ? 5'(level[k]) + 5'(held_lost) : 5'd0;
     assign drop_total[k] = drop_backlog[k] + 5'(overflow_count[k]) + 5'(discard[k]) + flushed;
     assign drop_shown[k] = (drop_total[k] > 5'd3) ? 2'd3 : drop_total[k][1:0];

@@ -436,6 +436,7 @@ module tdec_port_pipe
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (beat),
     .ready     (map_ready),

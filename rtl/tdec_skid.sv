@@ -3,10 +3,12 @@
 // ============================================================================
 
 module tdec_skid #(
-  parameter int WIDTH = 537
+  parameter int WIDTH = 537,
+  parameter int BANKS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             ready,
@@ -15,14 +17,19 @@ module tdec_skid #(
   output logic             stall
 );
 
+  localparam int BANK_BITS = (WIDTH + BANKS - 1) / BANKS;
+
   logic             spare_valid;
   logic [WIDTH-1:0] spare;
   logic             pop;
+  logic             load;
+  logic [WIDTH-1:0] next_data;
 
   // ready is the raw mapper pin and reaches only the output entry
   assign pop   = valid && ready;
   assign stall = spare_valid;
 
+  // Entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid       <= 1'b0;
@@ -33,13 +40,38 @@ module tdec_skid #(
     end
   end
 
+  // Spare entry
   always_ff @(posedge clk) begin
-    if (!valid || pop) begin
-      data <= spare_valid ? spare : push_data;
-    end
     if (push && !spare_valid) begin
       spare <= push_data;
     end
+  end
+
+  // Output entry
+  // The output bank loads through clock gates, so ready drives one OR gate
+  // and the gates' enables instead of a buffer tree to every data flop.
+  assign load      = !valid || ready;
+  assign next_data = spare_valid ? spare : push_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    localparam int LOW  = bank * BANK_BITS;
+    localparam int HIGH = (LOW + BANK_BITS > WIDTH) ? WIDTH - 1 : LOW + BANK_BITS - 1;
+
+    logic                bank_clk;
+    logic [HIGH:LOW]     bank_data;
+
+    tdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .clk_gated   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_data <= next_data[HIGH:LOW];
+    end
+
+    assign data[HIGH:LOW] = bank_data;
   end
 
 endmodule
