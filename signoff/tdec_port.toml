@@ -7,7 +7,7 @@ design  = "designs/tdec_port.json"
 
 [files]
 synth = "build/tdec_port/synth.v"
-odb   = "build/tdec_port/final.odb"
+def   = "build/tdec_port/final.def"
 gds   = "build/tdec_port/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/tdec_top/synth.v"
-odb   = "build/tdec_top/final.odb"
+def   = "build/tdec_top/final.def"
 gds   = "build/tdec_top/final.gds"
 
 # ----------------------------------------------------------------------------
