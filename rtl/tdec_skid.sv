@@ -3,8 +3,9 @@
 // ============================================================================
 
 module tdec_skid #(
-  parameter int WIDTH = 537,
-  parameter int BANKS = 8
+  parameter int WIDTH        = 537,
+  parameter int CONTROL_BITS = 9,
+  parameter int BANKS        = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,7 +18,8 @@ module tdec_skid #(
   output logic             stall
 );
 
-  localparam int BANK_BITS = (WIDTH + BANKS - 1) / BANKS;
+  localparam int DATA_BITS = WIDTH - CONTROL_BITS;
+  localparam int BANK_BITS = (DATA_BITS + BANKS - 1) / BANKS;
 
   logic             spare_valid;
   logic [WIDTH-1:0] spare;
@@ -48,14 +50,30 @@ module tdec_skid #(
   end
 
   // Output entry
-  // The output bank loads through clock gates, so ready drives one OR gate
-  // and the gates' enables instead of a buffer tree to every data flop.
+  // The data bank loads through clock gates, so ready drives one OR gate and
+  // the gates' enables instead of a buffer tree to every data flop. The
+  // control field above it (keep and tag) is reset and cleared while the
+  // entry fills with nothing, so it is never unknown.
   assign load      = !valid || ready;
   assign next_data = spare_valid ? spare : push_data;
 
+  logic [CONTROL_BITS-1:0] control;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control <= '0;
+    end else if (load && !spare_valid && !push) begin
+      control <= '0;
+    end else if (load) begin
+      control <= next_data[WIDTH-1:DATA_BITS];
+    end
+  end
+
+  assign data[WIDTH-1:DATA_BITS] = control;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     localparam int LOW  = bank * BANK_BITS;
-    localparam int HIGH = (LOW + BANK_BITS > WIDTH) ? WIDTH - 1 : LOW + BANK_BITS - 1;
+    localparam int HIGH = (LOW + BANK_BITS > DATA_BITS) ? DATA_BITS - 1 : LOW + BANK_BITS - 1;
 
     logic                bank_clk;
     logic [HIGH:LOW]     bank_data;
