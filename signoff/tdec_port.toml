@@ -99,3 +99,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches, one where a chain passes between the core_clk tree and a lane tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ctx_wr_data[81]", "ctx_wr_data[82]", "ctx_wr_data[83]", "ctx_wr_data[84]", "ctx_wr_data[85]", "ctx_wr_data[86]", "ctx_wr_data[87]", "ctx_wr_data[88]", "ctx_wr_data[89]", "ctx_wr_data[90]", "ctx_wr_data[91]"]
+reason = "bits 91 to 81 of the context word are a spare field that the port writes as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctx_rd_data[81]", "ctx_rd_data[82]", "ctx_rd_data[83]", "ctx_rd_data[84]", "ctx_rd_data[85]", "ctx_rd_data[86]", "ctx_rd_data[87]", "ctx_rd_data[88]", "ctx_rd_data[89]", "ctx_rd_data[90]", "ctx_rd_data[91]"]
+reason = "bits 91 to 81 of the context word are a spare field that the port ignores"
