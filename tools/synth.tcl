@@ -78,7 +78,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide equivalence checking and leave the netlist as it is
+synthesize -stages $out_dir/stages
 file mkdir $out_dir/reports
 report_results               > $out_dir/reports/synth_results.txt
 report_cell_usage            > $out_dir/reports/synth_cells.txt
