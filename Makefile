@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 BUILD    := build
 PORT     := $(BUILD)/tdec_port
@@ -12,13 +13,17 @@ PACKAGE  := rtl/tdec_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 
 PORT_SDC ?= constraints/tdec_port_func.sdc
+PORT_SHIFT_SDC ?= constraints/tdec_port_shift.sdc
 TOP_SDC  ?= constraints/tdec_top_func.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan place ci-flow clean FORCE \
+.PHONY: synth floorplan scan place ci-flow ci clean FORCE \
+        ci-model ci-function ci-early ci-floorplan port-eqcheck \
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
-        top-synth top-floorplan top-scan top-place top-image tool-versions
+        port-stitch port-cts port-route port-final port-gds port-signoff \
+        top-synth top-floorplan top-scan top-place top-image tool-versions \
+        top-stitch top-cts top-route top-final top-gds top-signoff
 
 synth:     port-synth top-synth
 floorplan: port-floorplan top-floorplan
@@ -49,10 +54,16 @@ port-floorplan: $(PORT)/floorplan.odb
 port-scan:      $(PORT)/scan.odb
 port-gplace:    $(PORT)/gplace.odb
 port-place:     $(PORT)/place.odb
-port-views:     $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_fast.lib
-port-image:     $(PORT)/place.png
+port-stitch:    $(PORT)/stitch.odb
+port-cts:       $(PORT)/cts.odb
+port-route:     $(PORT)/route.odb
+port-final:     $(PORT)/final.odb
+port-gds:       $(PORT)/final.gds
+port-views:     $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib \
+                $(PORT)/tdec_port_fast.lib
+port-image:     $(PORT)/place.png $(PORT)/final.png
 
-PORT_ENV := BUILD_DIR=$(PORT) SDC=$(PORT_SDC) NETLIST=$(PORT)/synth.v
+PORT_ENV := BUILD_DIR=$(PORT) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) NETLIST=$(PORT)/synth.v
 
 $(PORT)/synth.stamp: $(RTL) tools/synth.tcl $(PORT_SDC) FORCE
 	$(stamp)
@@ -84,18 +95,55 @@ $(PORT)/place.stamp: $(PORT)/gplace.odb $(COMMON) flow/tdec_port/place.tcl $(POR
 $(PORT)/place.odb $(PORT)/place.def &: $(PORT)/place.stamp
 	$(PORT_ENV) $(call layout,flow/tdec_port/place.tcl,$(PORT)/logs/place.log)
 
-# The views of the placed partition, one corner a session
-$(PORT)/views.stamp: $(PORT)/place.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+$(PORT)/stitch.stamp: $(PORT)/place.odb $(COMMON) flow/tdec_port/stitch.tcl $(PORT_SDC) FORCE
+	$(stamp)
+
+$(PORT)/stitch.odb: $(PORT)/stitch.stamp
+	$(PORT_ENV) $(call layout,flow/tdec_port/stitch.tcl,$(PORT)/logs/stitch.log)
+
+$(PORT)/cts.stamp: $(PORT)/stitch.odb $(COMMON) flow/tdec_port/cts.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT)/cts.odb: $(PORT)/cts.stamp
+	$(PORT_ENV) $(call layout,flow/tdec_port/cts.tcl,$(PORT)/logs/cts.log)
+
+$(PORT)/route.stamp: $(PORT)/cts.odb $(COMMON) flow/tdec_port/route.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT)/route.odb: $(PORT)/route.stamp
+	$(PORT_ENV) $(call layout,flow/tdec_port/route.tcl,$(PORT)/logs/route.log)
+
+$(PORT)/final.stamp: $(PORT)/route.odb $(COMMON) flow/tdec_port/finish.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v &: $(PORT)/final.stamp
+	$(PORT_ENV) $(call layout,flow/tdec_port/finish.tcl,$(PORT)/logs/finish.log)
+
+$(PORT)/final.gds: $(PORT)/final.def
+	$(call stream,tdec_port,$(PORT)/final.def,$@,$(PORT)/logs/gds.log)
+
+# The views of the final partition, one corner a session
+$(PORT)/views.stamp: $(PORT)/final.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
 	$(stamp)
 
 $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib &: $(PORT)/views.stamp
 	CORNER=slow $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_slow.log)
+
+$(PORT)/tdec_port_typical.lib: $(PORT)/views.stamp
+	CORNER=typical $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_typical.log)
 
 $(PORT)/tdec_port_fast.lib: $(PORT)/views.stamp
 	CORNER=fast $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_fast.log)
 
 $(PORT)/place.png: $(PORT)/place.def flow/image.tcl
 	DEF=$(PORT)/place.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT)/logs/image.log)
+
+$(PORT)/final.png: $(PORT)/final.def flow/image.tcl
+	DEF=$(PORT)/final.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT)/logs/final_image.log)
+
+# The whole sign-off of the partition, on the final layout and its views
+port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
+	signoff run signoff/tdec_port.toml
 
 # ----------------------------------------------------------------------------
 # Top
@@ -105,10 +153,19 @@ top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan:      $(TOP)/scan.odb
 top-place:     $(TOP)/place.odb
-top-image:     $(TOP)/place.png
+top-stitch:    $(TOP)/stitch.odb
+top-cts:       $(TOP)/cts.odb
+top-route:     $(TOP)/route.odb
+top-final:     $(TOP)/final.odb
+top-gds:       $(TOP)/final.gds
+top-image:     $(TOP)/place.png $(TOP)/final.png
 
 TOP_ENV := BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v \
-           BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(PORT)/tdec_port_slow.lib
+           BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(PORT)/tdec_port_slow.lib \
+           BOX_LIBERTY_SLOW=$(PORT)/tdec_port_slow.lib BOX_LIBERTY_FAST=$(PORT)/tdec_port_fast.lib
+
+# From the tree on, both corners are timed on the partition's views
+TOP_VIEWS := $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_fast.lib
 
 $(TOP)/synth.stamp: $(RTL) tools/synth.tcl $(TOP_SDC) $(PORT)/tdec_port_slow.lib FORCE
 	$(stamp)
@@ -138,6 +195,214 @@ $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
 $(TOP)/place.png: $(TOP)/place.def $(PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/place.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/image.log)
+
+$(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON) flow/tdec_top/stitch.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/stitch.odb: $(TOP)/stitch.stamp
+	$(TOP_ENV) $(call layout,flow/tdec_top/stitch.tcl,$(TOP)/logs/stitch.log)
+
+$(TOP)/cts.stamp: $(TOP)/stitch.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/cts.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(TOP_ENV) $(call layout,flow/tdec_top/cts.tcl,$(TOP)/logs/cts.log)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/route.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(TOP_ENV) $(call layout,flow/tdec_top/route.tcl,$(TOP)/logs/route.log)
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/finish.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
+	$(TOP_ENV) $(call layout,flow/tdec_top/finish.tcl,$(TOP)/logs/finish.log)
+
+# The partitions' layout is merged in. The register files have none, so
+# their cells stay empty.
+$(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds
+	$(call stream_blocks,tdec_top,$(TOP)/final.def,$@,$(TOP)/logs/gds.log,$(PORT)/tdec_port.lef,$(PORT)/final.gds)
+
+$(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
+	DEF=$(TOP)/final.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+	$(call picture,flow/image.tcl,$(TOP)/logs/final_image.log)
+
+# The whole sign-off of the top, which needs the partition's own to pass
+top-signoff: $(TOP)/final.odb $(TOP)/final.gds port-views
+	signoff run signoff/tdec_top.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI := $(BUILD)/ci
+
+CI_STEPS           := ci-model ci-function ci-flow port-eqcheck ci-early ci-floorplan
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_PORT_CHECKS     ?= lock,design
+SIGNOFF_CORES      := 4
+
+PORT_CLOCKS := core_clk lane_fclk[0] lane_fclk[1] scan_clk
+
+# Each step runs even after another has failed, and a step that cannot run
+# counts as failed. The last line is the count of steps.
+ci:
+	@mkdir -p $(CI)
+	@passed=0; failed=0; : > $(CI)/steps.txt; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        result=pass; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-14s %-5s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI)/steps.txt; \
+	done; \
+	echo "==== summary"; cat $(CI)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	cd model && python3 -m unittest
+
+# The bench runs on the top, so the partition is held to its design file
+ci-function:
+	signoff run signoff/tdec_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/top_function -j $(SIGNOFF_CORES)
+	test -s $(CI)/top_function/report.json
+	signoff run signoff/tdec_port.toml --only $(CI_PORT_CHECKS) --out $(CI)/port_function -j $(SIGNOFF_CORES)
+	test -s $(CI)/port_function/report.json
+
+# The router's database opens in no other tool, so the last stage of the
+# CI flow is written out as DEF and Verilog for the checks below.
+$(CI)/tdec_port/gplace.def $(CI)/tdec_port/gplace.v &: $(PORT)/gplace.odb flow/export.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(PORT)/gplace.odb DEF=$(CI)/tdec_port/gplace.def VERILOG=$(CI)/tdec_port/gplace.v \
+	$(call layout,flow/export.tcl,$(CI)/tdec_port/export.log)
+
+port-eqcheck: $(CI)/tdec_port/gplace.v
+	$(call equivalence,tdec_port,$(CI)/tdec_port/eqcheck,$<,$(RTL),$(PORT_CLOCKS),$(PORT)/stages)
+
+# The top's configuration reads every corner's view of the partition
+ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-views
+	signoff run signoff/tdec_port.toml --early $(CI)/tdec_port/gplace.def --out $(CI)/port_early -j $(SIGNOFF_CORES)
+	test -s $(CI)/port_early/report.json
+	signoff run signoff/tdec_top.toml --early $(TOP)/synth.v --out $(CI)/top_early -j $(SIGNOFF_CORES)
+	test -s $(CI)/top_early/report.json
+
+# Scan chains are not stitched before global placement
+ci-floorplan: $(CI)/tdec_port/gplace.def
+	LEVEL=tdec_port DEF=$< FLOORPLAN_REPORT=$(PORT)/reports/floorplan.txt CHAINS=0 \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CI)/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note) |FLOORPLAN' $(CI)/floorplan.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# The checks read the layout, netlists and parasitics that the last whole
+# sign-off run of each level wrote. Each input can be pointed elsewhere.
+# PARASITICS=placement estimates them from the placement instead, for the
+# lane check on a layout that has not been through sign-off.
+CHECKS       := $(BUILD)/checks
+PORT_SIGNED  ?= $(BUILD)/signoff/tdec_port
+TOP_SIGNED   ?= $(BUILD)/signoff/tdec_top
+PORT_LAYOUT  ?= $(PORT_SIGNED)/layout/final.def
+TOP_LAYOUT   ?= $(TOP_SIGNED)/layout/final.def
+PORT_NETLIST ?= $(PORT_SIGNED)/layout/final.v
+TOP_NETLIST  ?= $(TOP_SIGNED)/layout/final.v
+PARASITICS   ?= extracted
+CORNERS      := SS FF
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: checks check-lanes check-flat check-vt check-scan check-reset
+
+# $(call parasitics,SIGNED_FOLDER,CORNER)
+parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
+
+# $(call partition_view,CORNER)
+partition_view = $(PORT)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
+
+# $(call verdict,LOG,PATTERN) prints the log's verdict and figure lines and
+# keeps the status of the command before it
+verdict = status=$$?; grep -E '^(PASS|FAIL|note)  |^Error|$(2)' $(1); exit $$status
+
+checks: check-lanes check-flat check-vt check-scan check-reset
+
+# Lanes A and B are measured on the partition, and each of the sixteen adds
+# its own top wire
+check-lanes: $(foreach corner,$(CORNERS),$(CHECKS)/lanes/port_$(corner).txt $(CHECKS)/lanes/top_$(corner).txt)
+	python3 scripts/lane_report.py --partition $(CHECKS)/lanes/port_*.txt --top $(CHECKS)/lanes/top_*.txt \
+	    > $(CHECKS)/lanes/report.txt; status=$$?; cat $(CHECKS)/lanes/report.txt; exit $$status
+
+$(CHECKS)/lanes/port_%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CORNER=$* DATABASE=$(PORT_LAYOUT) SDC=$(PORT_SDC) SPEF=$(call parasitics,$(PORT_SIGNED),$*) FIGURES=$@ \
+	$(call timer,scripts/lane_capture.tcl,$(@D)/port_$*.log); $(call verdict,$(@D)/port_$*.log,^lane )
+
+$(CHECKS)/lanes/top_%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CORNER=$* DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(call partition_view,$*) \
+	SPEF=$(call parasitics,$(TOP_SIGNED),$*) FIGURES=$@ \
+	$(call timer,scripts/lane_entry.tcl,$(@D)/top_$*.log); $(call verdict,$(@D)/top_$*.log,^lane )
+
+# core_clk across the hierarchy and flat slack, one corner a session
+check-flat: $(foreach corner,$(CORNERS),check-flat-$(corner))
+
+check-flat-%: FORCE
+	@mkdir -p $(CHECKS)/flat
+	@CORNER=$* SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
+	TOP_SPEF=$(TOP_SIGNED)/parasitics/$*.spef PORT_SPEF=$(PORT_SIGNED)/parasitics/$*.spef \
+	$(call timer,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log); $(call verdict,$(CHECKS)/flat/$*.log,^core_clk )
+
+check-vt:
+	@mkdir -p $(CHECKS)/vt
+	@LEVEL=tdec_port DATABASE=$(PORT_LAYOUT) \
+	$(call timer,scripts/vt_share.tcl,$(CHECKS)/vt/tdec_port.log); $(call verdict,$(CHECKS)/vt/tdec_port.log,^tdec_port )
+	@LEVEL=tdec_top DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef \
+	$(call timer,scripts/vt_share.tcl,$(CHECKS)/vt/tdec_top.log); $(call verdict,$(CHECKS)/vt/tdec_top.log,^tdec_top )
+
+# The kit's registers and latches update in zero time. In Verilator a flop
+# whose clock passes more tree buffers than its neighbour's then takes the
+# neighbour's new bit, so the run-time copies give each output 10 ps.
+$(CHECKS)/cells/models.f: $(wildcard $(CELL_MODELS)/*.v)
+	@mkdir -p $(@D)
+	@: > $@
+	@for vt in R L SL; do \
+	    for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	        copy=$(@D)/$${vt}_$$(basename $$model); \
+	        sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$${vt}/g" -e 's/^(\s*)buf \((QN?), /\1buf #(0.01) (\2, /' \
+	            $$model > $$copy; \
+	        echo $$copy >> $@; \
+	    done; \
+	done
+
+SCAN_CHECK := $(CHECKS)/scan
+
+check-scan: $(CHECKS)/cells/models.f
+	@mkdir -p $(SCAN_CHECK)
+	python3 scripts/scan_chains.py --top tdec_port --chains 2 --table $(SCAN_CHECK)/port_chains.txt $(PORT_NETLIST)
+	python3 scripts/scan_chains.py --top tdec_top --chains 16 --table $(SCAN_CHECK)/top_chains.txt \
+	    $(TOP_NETLIST) $(PORT_NETLIST)
+	@cat $< > $(SCAN_CHECK)/port.f
+	@echo $(PORT_NETLIST) tests/scan_shift_tb.sv | tr ' ' '\n' >> $(SCAN_CHECK)/port.f
+	@$(call simulate,$(SCAN_CHECK)/port.f,scan_shift_tb,$(SCAN_CHECK)/port.log,+chains=$(SCAN_CHECK)/port_chains.txt); \
+	$(call verdict,$(SCAN_CHECK)/port.log,^chain )
+	@cat $< > $(SCAN_CHECK)/top.f
+	@echo $(PORT_NETLIST) $(TOP_NETLIST) tb/models/fakeregfile_32x46.sv tb/models/fakeregfile_128x64.sv \
+	    tests/scan_shift_tb.sv | tr ' ' '\n' >> $(SCAN_CHECK)/top.f
+	@$(call simulate,$(SCAN_CHECK)/top.f,scan_shift_tb,$(SCAN_CHECK)/top.log,+define+SCAN_TOP +chains=$(SCAN_CHECK)/top_chains.txt); \
+	$(call verdict,$(SCAN_CHECK)/top.log,^chain )
+
+check-reset: $(RTL) tests/reset_x_tb.sv
+	@mkdir -p $(CHECKS)/reset
+	@echo $(RTL) $(wildcard tb/models/*.sv) tests/reset_x_tb.sv | tr ' ' '\n' > $(CHECKS)/reset/files.f
+	@$(call simulate,$(CHECKS)/reset/files.f,reset_x_tb,$(CHECKS)/reset/sim.log); \
+	$(call verdict,$(CHECKS)/reset/sim.log,unknown control output)
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -12,18 +12,26 @@ file mkdir $report_dir
 # Views and constraints
 # ----------------------------------------------------------------------------
 
-proc read_views {{corner slow}} {
+# With several corners, each library is read for its own corner
+proc read_views {{corners slow}} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
     foreach lef $::macro_lefs { read_lef $lef }
     if {[info exists ::env(BOX_LEF)]} {
         foreach lef $::env(BOX_LEF) { read_lef $lef }
     }
-    foreach lib [set ::${corner}_libs] { read_liberty $lib }
-    if {[info exists ::env(BOX_LIBERTY)]} {
-        foreach lib $::env(BOX_LIBERTY) { read_liberty $lib }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [set ::${corner}_libs] { read_liberty {*}$option $lib }
+        # A hardened block has a view for each corner, BOX_LIBERTY_SLOW and so on
+        set box_key BOX_LIBERTY_[string toupper $corner]
+        if {![info exists ::env($box_key)]} { set box_key BOX_LIBERTY }
+        if {[info exists ::env($box_key)]} {
+            foreach lib $::env($box_key) { read_liberty {*}$option $lib }
+        }
+        foreach lib $::macro_libs { read_liberty {*}$option $lib }
     }
-    foreach lib $::macro_libs { read_liberty $lib }
 }
 
 proc apply_constraints {} {
@@ -45,8 +53,8 @@ proc apply_constraints {} {
     }
 }
 
-proc open_stage {database} {
-    read_views
+proc open_stage {database {corners slow}} {
+    read_views $corners
     read_db $database
     apply_constraints
 }
@@ -195,4 +203,219 @@ proc report_stage {stage} {
     report_worst_slack -max
     report_tns
     report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Latency of every register clock pin of one clock in one corner, as the
+# mean of its early and late arrival
+proc clock_pin_latencies {clock corner} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+# Insertion and skew of each tree, and of the lane capture flops alone
+proc report_trees {stage {corners {func_slow func_fast}}} {
+    set channel [open $::report_dir/${stage}_trees.txt w]
+    puts $channel [format "%-12s %-8s %-8s %6s %9s %9s %9s %9s" tree corner sinks "" min_ps mean_ps max_ps skew_ps]
+    foreach corner $corners {
+        foreach clock {core_clk lane_fclk0 lane_fclk1} {
+            set latencies [clock_pin_latencies $clock $corner]
+            set groups [dict create all [dict values $latencies]]
+            if {[string match lane* $clock]} {
+                dict set groups capture {}
+                dict for {pin latency} $latencies {
+                    if {[string match *capture_word* $pin]} { dict lappend groups capture $latency }
+                }
+            }
+            dict for {group values} $groups {
+                if {![llength $values]} continue
+                set low  [tcl::mathfunc::min {*}$values]
+                set high [tcl::mathfunc::max {*}$values]
+                set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+                puts $channel [format "%-12s %-8s %-8d %6s %9.1f %9.1f %9.1f %9.1f" \
+                    $clock $corner [llength $values] $group $low $mean $high [expr {$high - $low}]]
+            }
+        }
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival across the hierarchy
+# ----------------------------------------------------------------------------
+
+# Early and late arrival of the rising core_clk edge at a pin, in ps
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        return {}
+    }
+    list $early $late
+}
+
+# Insertion inside the hardened partition, from its timing view: midway
+# between its early and late clock tree path, at a 40 ps edge on its pin
+proc partition_insertion {corner} {
+    set key BOX_LIBERTY_[string toupper $corner]
+    if {![info exists ::env($key)]} { set key BOX_LIBERTY }
+    set source [open [lindex $::env($key) 0]]
+    set text [read $source]
+    close $source
+    set at [string first {pin("core_clk")} $text]
+    set sum 0.0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $kind $text $at]
+        regexp -start $at {values\("([^"]+)"\)} $text -> values
+        set sum [expr {$sum + [lindex [split $values ,] 4]}]
+    }
+    expr {$sum / 2}
+}
+
+# core_clk at the partition pins, inside the partitions by their views, and
+# at the top's own registers, for every corner
+proc report_clock_hierarchy {stage} {
+    set block [ord::get_db_block]
+    set channel [open $::report_dir/${stage}_clock.txt w]
+    puts $channel [format "%-7s %-26s %9s %9s %9s" corner group min mean max]
+    set registers [::clock_arrival::sinks core_clk]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set internal [partition_insertion $corner]
+
+        set pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "tdec_port"} continue
+            lassign [rise_arrival [$inst getName]/core_clk $corner] early late
+            lappend pins [expr {($early + $late) / 2}]
+        }
+        set inside [lmap value $pins { expr {$value + $internal} }]
+        set own [dict values [dict get $registers $corner]]
+
+        foreach {group values} [list "partition pins" $pins "partition registers" $inside "top registers" $own] {
+            puts $channel [format "%-7s %-26s %9.1f %9.1f %9.1f" $corner $group \
+                [tcl::mathfunc::min {*}$values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [tcl::mathfunc::max {*}$values]]
+        }
+        set every [concat $inside $own]
+        puts $channel [format "%-7s %-26s %9.1f" $corner "partition insertion" $internal]
+        puts $channel [format "%-7s %-26s %9.1f" $corner "skew across hierarchy" \
+            [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]]
+        puts $channel [format "%-7s %-26s %9.1f" $corner "partition pin skew" \
+            [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    }
+    close $channel
+}
+
+# A partition view written before the partition's own tree carries no
+# insertion, so hold across the partition edge would be padded against a
+# clock some 200 ps early. Those checks wait for the final views.
+proc defer_partition_hold {} {
+    if {[partition_insertion slow] != 0} return
+    set_false_path -hold -to   [get_pins -of_objects [get_cells u_port*] -filter "direction == input"]
+    set_false_path -hold -from [get_pins u_port*/core_clk]
+}
+
+# Takes the last flop of a chain segment that is not a synchronizer's first
+# stage to the end. Ending a segment, a first stage would feed the lockup
+# latch or the output port beside its second stage, which the crossing
+# check refuses.
+proc synchronizer_clear_end {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *sync_stage1* [[lindex $order $index] getName]]} break
+    }
+    set last [lindex $order $index]
+    set order [lreplace $order $index $index]
+    return [linsert $order end $last]
+}
+
+# Moves the delay cells that pad hold on each lane input onto its capture
+# flop, so that the lane nets stay inside the capture column. Padding left
+# outside the column makes each lane net cross its edge twice, which
+# overflows the horizontal tracks there. The port buffers stay at the pins.
+proc gather_lane_padding {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *capture_word* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm D] getNet]
+        while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL" || ![regexp {^(HB|BUF)} [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            if {[llength [$input getBTerms]]} break
+            $driver setLocation $x $y
+            incr moved
+            set net $input
+        }
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Each mode is timed at SS and FF in scenes of its own, MODE_slow and
+# MODE_fast. The scenes exist before the constraints are read, so that port
+# budgets find the register arrivals of both corners.
+proc read_scene_views {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach corner {slow fast} {
+        foreach lib [set ::${corner}_libs] { read_liberty $lib }
+    }
+}
+
+proc add_mode {mode sdc} {
+    set_mode $mode
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+    }
+    read_sdc -mode $mode $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Both modes on a built tree
+proc open_modes {database} {
+    read_scene_views
+    read_db $database
+    set ::clock_tree_built 1
+    add_mode func  $::env(SDC)
+    add_mode shift $::env(SHIFT_SDC)
+    set_mode func
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# Worst setup and hold slack of every scene
+proc report_scenes {stage} {
+    set channel [open $::report_dir/${stage}_summary.txt a]
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            if {[catch { worst_slack -max -scene $scene } setup]} continue
+            puts $channel [format "%-12s setup %9.1f  hold %9.1f" $scene $setup [worst_slack -min -scene $scene]]
+        }
+    }
+    close $channel
 }

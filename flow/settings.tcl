@@ -16,8 +16,8 @@ set macro_lefs [list \
     $platform/lef/fakeregfile_32x46.lef \
     $platform/lef/fakeregfile_128x64.lef]
 
-# Setup at SS, hold also at FF
-foreach {corner tag} {slow SS fast FF} {
+# Setup at SS, hold also at FF, and TT for the typical view
+foreach {corner tag} {slow SS fast FF typical TT} {
     set ${corner}_libs {}
     foreach vt $vt_tags {
         lappend ${corner}_libs \
@@ -102,6 +102,30 @@ set capture_density   0.55
 set top_place_density 0.60
 
 # ----------------------------------------------------------------------------
+# Top clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Skew among the top's own registers, so that the 100 ps across the
+# hierarchy leaves the partition its 50 ps and the partition pins 30 ps
+set top_clock_skew    20
+set top_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set top_setup_margin  10
+set top_hold_margin   10
+
+# The partitions' east pins already take every second M4 and M6 track at
+# the spine's west side, so the top routes with no further reduction
+set top_routing_adjustment 0.0
+set top_route_time_limit   900
+
+# The upright counter macros stand apart so that the sweep logic and the
+# escapes of their 158 west-side pins fit between them
+set counter_gap 16.0
+
+# Room for the router at the partitions' east and context pins
+set pin_keepout   1.620
+set channel_mouth 40.000
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 
@@ -111,3 +135,37 @@ set derate_late        1.05
 set macro_derate_early 0.90
 set macro_derate_late  1.10
 set macro_masters      {fakeregfile_32x46 fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# LVT tree cells take about 30 ps off each tree's insertion at SS, and the
+# lane inputs need that much less hold padding
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew    30
+
+# Slew at the register clock pins at SS, which keeps the typical corner
+# under sign-off's 60 ps
+set clock_max_slew    55
+
+# Margins in ps over the placement estimate
+set setup_margin      10
+set hold_margin       10
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# At 0.25 the global route left one or two gcell edges over at the capture
+# columns, each with free tracks, and the detailed route was clean
+set routing_adjustment 0.20
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Each threshold has its own implant, so gaps beside LVT cells need LVT fill
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition
+# views.tcl : abstract and timing views of the final partition
 # ============================================================================
 
 source [file dirname [info script]]/../common.tcl
@@ -8,7 +8,7 @@ source [file dirname [info script]]/../common.tcl
 # clock-to-output and hides hold misses at the top.
 set corner $::env(CORNER)
 read_views $corner
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # The driving cell on the clock pins would count into every arc of the model
 set source [open $::env(SDC)]
@@ -20,7 +20,9 @@ foreach line $lines {
     if {![string match "*set_driving_cell*" $line]} { puts $channel $line }
 }
 close $channel
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # The top derates the partition as a whole
@@ -29,7 +31,7 @@ set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name tdec_port_$corner -cell_name tdec_port $build_dir/tdec_port_$corner.lib
 
 if {$corner eq "slow"} {

@@ -34,9 +34,38 @@ set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 set count [llength $partitions]
 
-# Column of partitions with the south strip below and the spine to the east
+# Rounds a length up to a whole number of grid steps, in nanometres
+proc grid_ceil {value grid} {
+    set step [expr {round($grid * 1000)}]
+    expr {(round($value * 1000) + $step - 1) / $step * $step / 1000.0}
+}
+
+# The register files' pins are 0.024 um squares on their west edge, reached
+# along M4. Where an M5 track runs over a pin the router drops a via into it
+# and breaks the end-of-line rules beside it, so each macro starts half an
+# M5 pitch off the M5 tracks.
+proc off_m5_tracks {x} {
+    set pitch  48
+    set offset 24
+    set nm [expr {round($x * 1000)}]
+    set nm [expr {$nm + (($offset - $nm) % $pitch + $pitch) % $pitch}]
+    expr {$nm / 1000.0}
+}
+
+# Column of partitions with the south strip below and the spine to the east.
+# A partition's M4 and M6 pins lie on its own tracks, and the router reaches
+# them only where they also lie on the top's. Each partition therefore
+# stands on a multiple of both pitches (0.048 and 0.064 um), which widens
+# the strip and the channels by less than 0.2 um.
+# The strip is as tall as an upright counter macro with its halos (see
+# below), which takes it past the planned height.
+set counter_master [$db findMaster fakeregfile_128x64]
+set strip_height   [expr {max($top_strip, $top_margin + [microns [$counter_master getHeight]] + 2 * $macro_halo)}]
+set pin_grid         0.192
+set partition_bottom [grid_ceil $strip_height $pin_grid]
+set partition_pitch  [grid_ceil [expr {$partition_height + $top_channel}] $pin_grid]
 set die_width  [expr {$partition_width + $top_spine}]
-set die_height [expr {$top_strip + $count * $partition_height + ($count - 1) * $top_channel}]
+set die_height [expr {$partition_bottom + ($count - 1) * $partition_pitch + $partition_height}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -52,9 +81,31 @@ set_routing_layers -signal M2-M7
 # end in the port number, so dictionary order is port order.
 set index 0
 foreach inst $partitions {
-    set y [expr {$top_strip + $index * ($partition_height + $top_channel)}]
+    set y [expr {$partition_bottom + $index * $partition_pitch}]
     place_inst -name [$inst getName] -location [list 0 $y] -orientation R0 -status FIRM
     incr index
+}
+
+# The east pins of a partition and its context pins at the east end of its
+# south edge crowd the west side of the spine and the mouths of the
+# channels. The placer keeps cells out of pin_keepout beside a partition's
+# east edge and out of the east channel_mouth of the channel below it, so
+# the router can reach every pin. The blockages are soft, because the taps
+# in those rows must stay.
+set channel_height [expr {$partition_pitch - $partition_height}]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set east [microns [$box xMax]]
+    set south [microns [$box yMin]]
+    set north [microns [$box yMax]]
+    set edge [odb::dbBlockage_create $block \
+        [expr {round($east * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round(($east + $pin_keepout) * $dbu)}] [expr {round($north * $dbu)}]]
+    set mouth [odb::dbBlockage_create $block \
+        [expr {round(($east - $channel_mouth) * $dbu)}] [expr {round(($south - $channel_height) * $dbu)}] \
+        [expr {round(($east + $pin_keepout) * $dbu)}] [expr {round($south * $dbu)}]]
+    $edge setSoft
+    $mouth setSoft
 }
 
 # ----------------------------------------------------------------------------
@@ -71,7 +122,8 @@ foreach inst [instances_of fakeregfile_32x46] {
     }
     set x [expr {$partition_width + $spine_logic}]
     if {$half eq "hi"} { set x [expr {$x + $context_width + $spine_gap}] }
-    set y [expr {$top_strip + $port * ($partition_height + $top_channel) + $macro_halo}]
+    set x [off_m5_tracks $x]
+    set y [expr {$partition_bottom + $port * $partition_pitch + $macro_halo}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     $inst setPlacementStatus FIRM
 }
@@ -80,17 +132,20 @@ foreach inst [instances_of fakeregfile_32x46] {
 # Counter macros
 # ----------------------------------------------------------------------------
 
-# One row along the south edge, long side east-west, pins facing north to
-# the sweep logic.
-set counter_master [$db findMaster fakeregfile_128x64]
-set counter_length [microns [$counter_master getHeight]]
+# One row along the south edge of the strip, upright, with the pins on the
+# west side of each macro. Turned on their side the macros would fit the
+# planned strip, but the router then reaches none of their pins (0.024 um
+# squares on M4, which a quarter turn leaves across the M4 tracks) in any
+# turned orientation, so they stand as the kit draws them.
+set counter_width [microns [$counter_master getWidth]]
 set x $macro_halo
 foreach inst [instances_of fakeregfile_128x64] {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$top_margin + $macro_halo}]] -orientation R270
+    set x [off_m5_tracks $x]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$top_margin + $macro_halo}]] -orientation R0
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $counter_length + $strip_gap}]
+    set x [expr {$x + $counter_width + $counter_gap}]
 }
-set strip_pins_from [expr {$x - $strip_gap + $macro_halo}]
+set strip_pins_from [expr {$x - $counter_gap + $macro_halo}]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -192,9 +247,9 @@ set channel [open $report_dir/floorplan.txt w]
 puts $channel "die_um            [format %.3f $die_width] x [format %.3f $die_height]"
 puts $channel "aspect            [format %.3f [expr {$die_height / $die_width}]]"
 puts $channel "partition_um      [format %.3f $partition_width] x [format %.3f $partition_height]"
-puts $channel "channel_um        $top_channel"
+puts $channel "channel_um        [format %.3f [expr {$partition_pitch - $partition_height}]]"
 puts $channel "spine_um          $top_spine"
-puts $channel "strip_um          $top_strip"
+puts $channel "strip_um          [format %.3f $partition_bottom]"
 close $channel
 
 write_db $build_dir/floorplan.odb

@@ -1,0 +1,160 @@
+.. ============================================================================
+.. checks.rst : the project's own physical and gate-level checks
+.. ============================================================================
+
+=====================================
+Chixoy-TDEC physical and gate checks
+=====================================
+
+1 Scope
+=======
+
+Chixoy-TDEC places the hardened partition ``tdec_port`` eight times
+(``u_port0`` to ``u_port7``) under ``tdec_top`` and runs at 1.0625 GHz
+(period 0.941 ns). The sign-off command judges each level on its own. The
+scripts below measure the targets that it leaves out, at the slow (SS) and
+fast (FF) corners, one corner a session. Each script prints its figures and a
+``PASS`` or ``FAIL`` line, and exits non-zero on a missed limit, a missing
+input, a line that it cannot parse or a missing section.
+
+2 Checks
+========
+
+The measurements and their limits are listed in the following table.
+
+==================================================  ==========================  ===========
+Measurement                                         Limit                       Target
+==================================================  ==========================  ===========
+lane setup slack over the 264 input pins of a lane  at least 0 ps               check-lanes
+lane hold slack over the same pins                  at least 0 ps               check-lanes
+capture clock insertion from the partition pin      at most 350 ps              check-lanes
+skew across the 264 capture flops of a lane         at most 80 ps               check-lanes
+core_clk insertion from the block pin               at most 595 ps              check-flat
+core_clk skew across both levels                    at most 100 ps              check-flat
+flat setup WNS, with TNS                            at least 0 ps at SS         check-flat
+flat hold WNS, with TNS                             at least 0 ps at SS and FF  check-flat
+SLVT share of the cells of each level               at most 25%                 check-vt
+shift through every scan chain                      no wrong bit                check-scan
+control outputs after reset                         never unknown               check-reset
+==================================================  ==========================  ===========
+
+Each target runs the scripts in the following table, and ``make -k checks``
+runs all of them. ``scripts/check_views.tcl`` holds what the Tcl scripts share.
+
+===========  ===========================================================================
+Target       Scripts
+===========  ===========================================================================
+check-lanes  ``scripts/lane_capture.tcl`` (partition), ``scripts/lane_entry.tcl`` (top),
+             ``scripts/lane_report.py`` (16 lanes)
+check-flat   ``scripts/flat_timing.tcl``
+check-vt     ``scripts/vt_share.tcl``
+check-scan   ``scripts/scan_chains.py``, ``tests/scan_shift_tb.sv``
+check-reset  ``tests/reset_x_tb.sv``
+===========  ===========================================================================
+
+3 Inputs
+========
+
+By default the checks read what the last whole sign-off run of each level
+wrote under ``build/signoff/``, where the parasitics of each corner are
+``parasitics/SS.spef`` and ``parasitics/FF.spef``. The make variables that
+select the inputs are listed in the following table.
+
+============  ============================================  ==========================================
+Variable      Default                                       Used by
+============  ============================================  ==========================================
+PORT_LAYOUT   ``build/signoff/tdec_port/layout/final.def``  check-lanes, check-vt
+TOP_LAYOUT    ``build/signoff/tdec_top/layout/final.def``   check-lanes, check-vt
+PORT_NETLIST  ``build/signoff/tdec_port/layout/final.v``    check-flat, check-scan
+TOP_NETLIST   ``build/signoff/tdec_top/layout/final.v``     check-flat, check-scan
+PORT_SIGNED   ``build/signoff/tdec_port``                   check-lanes, check-flat (parasitics)
+TOP_SIGNED    ``build/signoff/tdec_top``                    check-lanes, check-flat (parasitics)
+PARASITICS    ``extracted``                                 check-lanes (``placement`` estimates them)
+============  ============================================  ==========================================
+
+A layout may be a DEF or a database of the router. Note that a sign-off run
+with ``--only`` empties its folder, so the checks must follow a whole run.
+Figures taken with ``PARASITICS=placement`` are estimates, and the scripts say
+so in a ``note`` line.
+
+4 Per-lane report
+=================
+
+Every port is the same hardened layout, so lanes A and B are measured once on
+the partition, with its own constraints and parasitics. For each lane the
+script takes the worst setup and hold slack over the lane's 264 input pins
+(257 data bits, valid, cws, uncorr and four channel bits). Insertion is the
+late arrival at each of the 264 capture flops (``capture_word``) less the
+arrival at the lane clock pin. Skew is the spread of those late arrivals, so
+that the derates do not count as skew.
+
+The top adds, for each of the 16 lanes, the wire from its lane pins to the
+partition pins, measured with an ideal driver because the partition's figures
+already count a driving cell at its pins. Lane k belongs to port k/2, as lane A
+for even k and lane B for odd k. The sixteen rows at each corner are formed as
+follows:
+
+* setup slack = partition setup slack - latest data wire + earliest clock wire
+* hold slack = partition hold slack + earliest data wire - latest clock wire
+* insertion = partition insertion + latest clock wire
+* skew = partition skew
+
+The pins abut, so the top's wires are about 0 ps.
+
+5 Flat timing
+=============
+
+The top's netlist is linked with the partition's netlist under all eight
+instances, and the partition's parasitics are read under each instance name.
+The functional constraints of the top are read after the parasitics, with the
+clock tree marked as built. The lane crossings lie inside the partitions, where
+the partition's constraints bound them to one period with the clock trees left
+out and no hold check. The top's constraints never see them, so the script
+repeats that bound for every lane clock.
+
+Insertion is taken at every rising-edge register of core_clk in both levels
+(the register files aside), from the late arrival less the arrival at the
+core_clk pin. Skew is the spread of those arrivals over all levels. Setup is a
+target at SS only, and its FF figures are printed as a note.
+
+6 Threshold share
+=================
+
+Every cell of the level counts, with its threshold read from the cell name
+suffix (``R``, ``L`` or ``SL``). Taps, fill and other cells without logic are
+not counted, nor are the register files and the partitions at the top.
+
+7 Scan shift
+============
+
+``scan_chains.py`` traces each chain backwards from its ``scan_out`` bit
+through buffers, inverters, lockup latches and the partitions' own chains, and
+fails on any other cell, a loop, or a chain that does not start at the
+``scan_in`` bit of the same index. It writes the length and inversion of every
+chain for the testbench. The partition has 2 chains and the top 16.
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1, the functional clocks
+low and the resets released, and clocks ``scan_clk`` at 10 ns. It first shifts
+zeros for the longest chain's length, then an alternating pattern for as long
+again plus 64 bits. Once a chain is full, ``scan_out`` is compared on every
+cycle with the input delayed by the chain's length, and inverted where the
+chain inverts (each scan flop drives QN only). Because the first 1 arrives at
+``scan_out`` exactly one chain length after it enters, a length that is wrong
+by any amount fails.
+
+The netlists run with run-time copies of the kit's cell models, renamed for
+each threshold, in which every register and latch output has 10 ps of delay.
+Without it, a zero-delay flop behind a deeper part of the clock tree takes its
+neighbour's new bit in Verilator. The bench also passes in Verilator on the
+partition, but that took eight to ten minutes to build, so the make target
+runs it in the project's simulator.
+
+8 Reset
+=======
+
+The four-state run holds ``rst_n`` and every ``lane_rst_n`` low for 16 core
+cycles with all clocks running and all inputs at known values, then releases
+them, waits for the initialization sweep to end and reads one global setting.
+From the release on, ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_last``,
+``map*_valid`` and ``map*_keep`` are sampled at every core_clk edge and must
+never be unknown. A control register that loses its reset makes the run fail.

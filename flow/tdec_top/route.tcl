@@ -1,0 +1,77 @@
+# ============================================================================
+# route.tcl : top global route, repair and detailed route
+# ============================================================================
+
+source [file dirname [info script]]/../common.tcl
+
+set corners {slow fast}
+set ::clock_tree_built 1
+open_stage $build_dir/cts.odb $corners
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+defer_partition_hold
+
+# On global routes the repair would also buffer every net into or over a
+# partition against crosstalk, which no limit asks for. That took 17,700
+# buffers and overflowed the routes at the partitions' pins.
+set_signoff_parts -noise_cures 0 -block_copies 0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The M7 stripes reserved in the floorplan are routing obstructions, which
+# the routers keep clear of
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $top_routing_adjustment
+
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $top_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $top_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+report_clock_hierarchy groute
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+# The first call gives up after a few rounds that do not close, with a few
+# hundred markers left at the channel mouths. A second call goes on from
+# its wires and clears them.
+set markers [finish_route]
+if {$markers > 0} {
+    detailed_route \
+        -output_drc $report_dir/route_drc_second.rpt \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -droute_time_limit $top_route_time_limit \
+        -verbose 1
+    set markers [finish_route]
+}
+set channel [open $report_dir/route_markers.txt w]
+puts $channel "markers $markers"
+close $channel
+
+write_db $build_dir/route.odb

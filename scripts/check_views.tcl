@@ -1,0 +1,124 @@
+# ============================================================================
+# check_views.tcl : views, inputs and verdicts shared by the checks
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set lef_dir  $platform/lef
+
+# Every threshold is read, so that a cell of any flavour links
+set vt_names {R L SL}
+
+set failures 0
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+proc judge {name passed detail} {
+    if {$passed} {
+        puts [format "PASS  %-28s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-28s %s" $name $detail]
+        incr ::failures
+    }
+}
+
+# A check that cannot run fails at once
+proc give_up {reason} {
+    puts "FAIL  $reason"
+    exit 1
+}
+
+proc finish {} {
+    puts [expr {$::failures ? "FAIL  $::failures failed" : "PASS  all passed"}]
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "setting $name is not given" }
+    return $::env($name)
+}
+
+proc input_file {name} {
+    set path [setting $name]
+    if {![file isfile $path]} { give_up "input $name missing: $path" }
+    return $path
+}
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+proc corner_libraries {corner} {
+    if {$corner ni {SS FF}} { give_up "corner $corner is neither SS nor FF" }
+    set libs {}
+    foreach vt $::vt_names {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+        }
+        lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    # The register files have a typical view only
+    lappend libs $::lib_dir/fakeregfile_32x46.lib $::lib_dir/fakeregfile_128x64.lib
+    return $libs
+}
+
+proc read_corner {corner} {
+    foreach lib [corner_libraries $corner] {
+        if {![file isfile $lib]} { give_up "library missing: $lib" }
+        read_liberty $lib
+    }
+}
+
+proc read_cell_lefs {} {
+    read_lef $::lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $::vt_names { read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    read_lef $::lef_dir/fakeregfile_32x46.lef
+    read_lef $::lef_dir/fakeregfile_128x64.lef
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# A database of the router, or a DEF with the abstracts that it needs
+proc open_layout {path {box_lefs {}}} {
+    switch -- [file extension $path] {
+        .odb {
+            read_db $path
+        }
+        .def {
+            read_cell_lefs
+            foreach lef $box_lefs { read_lef $lef }
+            read_def $path
+        }
+        default { give_up "layout $path is neither .odb nor .def" }
+    }
+}
+
+# Extracted parasitics where they exist. "placement" estimates them from the
+# placement instead, which serves only while the layout is not routed.
+proc read_parasitics {spef {path ""}} {
+    if {$spef eq "placement"} {
+        source $::platform/setRC.tcl
+        estimate_parasitics -placement
+        puts "note  parasitics estimated from placement, not extracted"
+        return
+    }
+    if {![file isfile $spef]} { give_up "parasitics missing: $spef" }
+    if {$path eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+}
+
+# Latest and earliest rising arrival at a pin, in ps
+proc rise_arrival {pin side} {
+    set value [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        give_up "no rising arrival at [get_full_name $pin]"
+    }
+    return $value
+}
