@@ -19,7 +19,7 @@ TOP_SDC  ?= constraints/tdec_top_func.sdc
 COMMON   := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE \
-        ci-model ci-function ci-early ci-floorplan port-eqcheck \
+        ci-model lane-bench ci-function ci-early ci-floorplan port-eqcheck \
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
         top-synth top-floorplan top-scan top-place top-image tool-versions \
@@ -239,7 +239,7 @@ top-signoff: $(TOP)/final.odb $(TOP)/final.gds port-views
 
 CI := $(BUILD)/ci
 
-CI_STEPS           := ci-model ci-function ci-flow port-eqcheck ci-early ci-floorplan
+CI_STEPS           := ci-model lane-bench ci-function ci-flow port-eqcheck ci-early ci-floorplan
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_PORT_CHECKS     ?= lock,design
 SIGNOFF_CORES      := 4
@@ -267,6 +267,9 @@ ci:
 
 ci-model:
 	cd model && python3 -m unittest
+
+lane-bench:
+	tests/lane_front/run.sh
 
 # The bench runs on the top, so the partition is held to its design file
 ci-function:

@@ -20,13 +20,11 @@ The findings are listed in the following table.
 ======  ==============================================  ========  ==============================================  ==========================
 ID      Failing case                                    Severity  Fix, or reason for none                         Covered by
 ======  ==============================================  ========  ==============================================  ==========================
-DR-1    At 4 FIFO entries a slot is reused only about   serious   Depth 6, from a reuse time of 5 lane cycles     workload, burst74
-        5 lane cycles after its write, so 16 lanes at             and up to one more when a lane waits for its
-        full rate gave 12.8 blocks per cycle. Depth 6             partner. A late synchronizer resolution adds
-        still lost blocks when a synchronizer resolved            to that wait only for capture edges almost a
-        late while a lane waited for its partner.                 period apart, so depth 6 carries the full
-                                                                  rate at the nominal period, with no further
-                                                                  margin (specification, section 12).
+DR-1    At 4 FIFO entries a slot is reused only about   serious   Depth 6 and a holding buffer of two words per   workload, burst74,
+        5 lane cycles after its write, so 16 lanes at             lane, so a lane pops as soon as its head is     lane bench
+        full rate gave 12.8 blocks per cycle. Depth 6             visible and never waits for its partner. The
+        still lost blocks when a synchronizer resolved            reuse time is 5 cycles, 6 with a late
+        late while a lane waited for its partner.                 resolution (specification, section 12).
 DR-2    One drop on lane A pairs A(n+1) with B(n)       serious   Resync on a drop, a reset or heads that         resync, resets
         for good. A 400GE port carries one channel,               disagree on cws or chan. Both FIFOs are
         so the channel check never fires.                         flushed and pairing restarts at a cws on both
@@ -41,7 +39,9 @@ DR-4    A stall froze the port side of the context and  serious   Interface, del
         a stall added a delta twice.                              and a five-entry response hold buffer.
 DR-5    With map_ready registered, a one-cycle low      serious   map_ready drives a two-entry skid buffer        mapper_pause, sign-off
         ready loses one beat and repeats the next.                directly, and its registered almost-full        timing at SS and FF
-                                                                  state is the stall.
+                                                                  state is the stall. The output entry loads
+                                                                  through eight clock gates, so the pin drives
+                                                                  one OR gate instead of 537 flop enables.
 DR-6    Shifting a 0 through a reset synchronizer       serious   In scan_mode every domain reset is the raw      scan shift simulation
         resets its domain, and a 1 in the stall flop              pin, and scan_en drives every clock gate's
         closes the stage clocks.                                  test enable.

@@ -74,8 +74,8 @@ lane capture         264 flops per lane on the lane clock, in a column at the
                      west edge
 crossing FIFO        LANE_FIFO_DEPTH entries of 264 bits per lane, Gray-coded
                      pointers through two-flop synchronizers
-holding register     one per lane on core_clk, so that a lane never waits for
-                     its partner to free a FIFO slot
+holding register     two words per lane on core_clk, so that a lane never waits
+                     for its partner to free a FIFO slot
 pair read            takes one block from each holding register, checks cws and
                      chan, runs the resync
 context              requests the channel's context, forwards updates still in
@@ -452,57 +452,58 @@ one cycle later, and is popped into the holding register at the next core edge,
 passes the second stage at ``L + 4``, and the slot can be written again at ``L +
 5``. The reuse time is therefore 5 lane cycles.
 
-A holding register is freed only when its pair leaves, so the lane whose blocks
-become visible one core edge before its partner's pops one cycle later, and its
-reuse time is 6. This holds in about a third of the phase relations. A
-synchronizer resolving a cycle late adds one cycle to the crossing it delays,
-but it adds to a partner wait only when the two lanes' capture edges lie more
-than one period, less the metastability window, apart. The worst case is
-therefore 6, and depth 6 carries a block in every lane cycle at the nominal
-period with no further margin. Depth 5 drops blocks in the phase relations with
-a partner wait, and depth 4 in all of them.
+Each lane pops into a holding buffer of two words, so the lane whose blocks
+become visible one core edge before its partner's still pops at once, and the
+reuse time stays at 5 lane cycles in every phase relation. With a single
+holding word that lane popped a cycle later, and a synchronizer resolving a
+cycle late then reused a slot 7 cycles after its write. In the lane bench with
+a late-resolution window of 200 ps, a single holding word dropped blocks in 2
+of 100 random phase relations and two words in none. A late resolution adds one
+cycle to the crossing it delays, so the worst reuse time is 6 and depth 6 keeps
+one cycle of margin over the 5-cycle steady state. Depth 5 still drops blocks
+in 11 of 40 phase relations of 74% bursts with lane clocks 100 ppm apart, and
+depth 4 at full rate in all of them.
 
 LANE_FIFO_DEPTH is 6, the only depth in the accepted range of 4 to 6 that
-carries the full rate. The lane front end then holds about 4,300 flops per port
-(per lane 264 capture, 1,584 storage and 264 holding flops, and about 45 for
-control), with a 6:1 read multiplexer of 264 bits per lane. At this depth the
-first synthesis gives 31,268 cells for a partition, of which 10,489 are
-registers, so the estimate of 25,000 cells is corrected to about 31,000.
+carries the full rate. The lane front end then holds about 4,800 flops per port
+(per lane 264 capture, 1,584 storage and 528 holding flops, and about 45 for
+control), with a 6:1 read multiplexer of 264 bits per lane. At this depth
+synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
+the estimate of 25,000 cells is corrected to about 33,000.
 
-The same count sets the mapper pause that the FIFOs absorb. At depth 6 and full
-rate at most one entry is spare, and none in the phase relations with a partner
-wait, so a pause of one cycle can drop blocks (see the interface document,
-section 7.5). The spare entry is regained only in a lane cycle without a block.
-Depth 7, or a second holding entry per lane, would cover one late resolution in
-every phase relation and one stalled cycle at full rate, but lies outside the
-accepted range.
+The same count sets the mapper pause that the FIFOs absorb. At full rate the
+lanes bring a block in every cycle, so a stalled cycle uses one spare entry,
+which is regained only in a lane cycle without a block. A pause of one cycle
+can therefore drop blocks at full rate (see the interface document, section
+7.5), while at 74% load pauses of a few cycles are absorbed.
 
 13 Synthesis results
 ====================
 
-The figures of the first synthesis are listed in the following table.
+The figures of synthesis at the slow corner are listed in the following table,
+for the RTL at which the design was frozen (section 16).
 
 ========================  =====================================  ===================
-Figure                    Target                                 First synthesis
+Figure                    Target                                 Synthesis
 ========================  =====================================  ===================
-tdec_port cells           about 25,000, at most 50,000           to be filled from
-                                                                 the first synthesis
-tdec_port cell area       about 3,600 um2                        to be filled from
-                                                                 the first synthesis
-tdec_top own cells        about 15,000, at most 30,000           to be filled from
-                                                                 the first synthesis
-SLVT share                at most 25%                            to be filled from
-                                                                 the first synthesis
-partition outline         from section 8.1                       to be filled from
-                                                                 the first synthesis
-top outline               from section 8.1                       to be filled from
-                                                                 the first synthesis
+tdec_port cells           about 25,000, at most 50,000           33,036
+tdec_port registers                                              11,105
+tdec_port cell area       about 3,600 um2                        5,569 um2
+tdec_top own cells        about 15,000, at most 30,000           22,810
+tdec_top own registers                                           6,284
+SLVT share                at most 25%                            0% (LVT and RVT)
+partition die             section 8.1                            238.6 x 56.4 um
+top die                   section 8.1                            262.6 x 548.1 um
 ========================  =====================================  ===================
+
+The partition outline is set from the synthesized area, grown by the scan flops,
+port buffers and repair and by the clock tree and hold buffers, at 54%. The
+top outline follows from it, 2.09 times as tall as wide.
 
 14 Measurements
 ===============
 
-The statement of work's targets that sign-off does not measure are measured
+The specification's targets that sign-off does not measure are measured
 by the project's own runs and scripts, listed in the following table.
 
 ===========================================  ============================================
@@ -531,16 +532,34 @@ Risk                                        Handling
 ==========================================  =================================================
 hold on 4,224 lane input bits, with the     delay cells inside the window of section 9.2,
 eye closing at each forwarded edge          per-lane report at SS and FF
-map_ready fanout of about 1,100 loads in    buffer tree planned from the east pins, timed at
-the 460 ps partition budget                 SS and FF
+map_ready fanout of about 1,100 loads in    the output entry loads through eight clock
+the 460 ps partition budget                 gates, so map_ready drives one OR gate and
+                                            their enables, timed at SS and FF
 pin density at the partition edges          pins on every second track, context pins on the
                                             south edge
 M5 and M6 congestion in the crossbar        54% utilization, congestion checked at global
                                             placement
 spine wiring under the M7 reserve           context paths kept within their 620 ps share
-no FIFO entry spare at full rate in some    a mapper pause at full rate can drop and resync,
-phase relations                             and every drop is counted
+no FIFO entry spare at full rate            a mapper pause at full rate can drop and resync,
+                                            and every drop is counted
 ==========================================  =================================================
 
 The first placed run of ``tdec_port`` at SS, with scan flops, clock gates, OCV
 and uncertainty, must come within 5% of the period before the flow goes on.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 12dea8a, in which the map output entry's keep and
+tag field gained its reset. The outline that 54% partition utilization gives
+at this RTL is listed in the following table.
+
+=====================  ======================  ==========================
+Level                  Die (um)                Area (um2)
+=====================  ======================  ==========================
+tdec_port              238.572 x 56.430        13,462
+tdec_top (the block)   262.602 x 548.142       143,943
+=====================  ======================  ==========================
+
+The block's die area is therefore about 0.144 mm2. A later change of the RTL
+goes through an ECO, with the frozen RTL and scripts kept as they are.
