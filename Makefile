@@ -320,7 +320,7 @@ PARASITICS   ?= extracted
 CORNERS      := SS FF
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: checks check-lanes check-flat check-vt check-scan check-reset
+.PHONY: checks check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
 
 # $(call parasitics,SIGNED_FOLDER,CORNER)
 parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
@@ -332,7 +332,12 @@ partition_view = $(PORT)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
 # keeps the status of the command before it
 verdict = status=$$?; grep -E '^(PASS|FAIL|note)  |^Error|$(2)' $(1); exit $$status
 
-checks: check-lanes check-flat check-vt check-scan check-reset
+checks: check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+
+# Sign-off reads the partition as a timing view, so it cannot see the port
+# buffer behind each abutted lane pin. This check stands in for it.
+check-lane-buffers:
+	python3 scripts/check_lane_buffers.py $(TOP_NETLIST) $(PORT_NETLIST)
 
 # Lanes A and B are measured on the partition, and each of the sixteen adds
 # its own top wire
