@@ -123,26 +123,47 @@ proc flow_routing_layer {level} {
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 
 # The next element of a chain on a net: a scan input, a lockup latch, a
-# buffer of the chain, or the chain's output port
-proc chain_step {net from} {
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {$inst ne $from && [is_scan_flop $inst] && [[$term getMTerm] getName] eq "SI"} {
-            return [list flop $inst QN]
+# partition's scan input or the chain's output port, searched breadth first
+# through the buffers that repair adds, since a flop's QN may also feed
+# functional buffers
+proc chain_step {start from} {
+    set frontier [list $start]
+    set seen [dict create]
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                set pin  [[$term getMTerm] getName]
+                if {$inst ne $from && [is_scan_flop $inst] && $pin eq "SI"} {
+                    return [list flop $inst QN]
+                }
+                set master [$inst getMaster]
+                if {[string match DLL* [$master getName]] && $pin eq "D"} {
+                    return [list latch $inst Q]
+                }
+                # A hardened partition carries the chain from its scan_in to
+                # the scan_out of the same index
+                if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                    return [list partition $inst "scan_out\[$bit\]"]
+                }
+            }
+            foreach term [$net getBTerms] {
+                if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
+                    return [list port $term {}]
+                }
+            }
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
         }
-    }
-    foreach term [$net getBTerms] {
-        if {[$term getIoType] eq "OUTPUT"} { return [list port $term {}] }
-    }
-    foreach term [$net getITerms] {
-        set master [[$term getInst] getMaster]
-        set pin    [[$term getMTerm] getName]
-        if {[string match DLL* [$master getName]] && $pin eq "D"} {
-            return [list latch [$term getInst] Q]
-        }
-        if {[regexp {^(BUF|INV|HB)} [$master getName]] && $pin eq "A"} {
-            return [list buffer [$term getInst] Y]
-        }
+        set frontier $next
     }
     return {}
 }
@@ -179,7 +200,7 @@ proc trace_chain {port} {
         switch $kind {
             flop           { incr flops }
             port           { return [list [$object getName] $flops] }
-            latch - buffer {}
+            latch - partition {}
             default        { return [list {} $flops] }
         }
         set net [[$object findITerm $out] getNet]
@@ -247,7 +268,7 @@ if {$level eq "tdec_port"} {
     set placed_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set planned [expr {$planned_area / $core_area}]
@@ -316,18 +337,22 @@ if {$level eq "tdec_top"} {
     set names [lmap inst $ports { $inst getName }]
     judge column/order [expr {$names eq [lmap p {0 1 2 3 4 5 6 7} { set _ u_port$p }]}] "south to north: $names"
 
-    # The 128x64 files lie in one row below the column, long side east-west
+    # The 128x64 files lie in one row below the column, upright as the kit
+    # draws them, since a turned macro leaves its M4 pins off the tracks
     set strip_top 0
     if {[llength $ports]} { set strip_top [[[lindex $ports 0] getBBox] yMin] }
     set wrong {}
+    set row {}
     foreach inst $files_128x64 {
         set box [$inst getBBox]
-        if {[$box getDX] <= [$box getDY] || [$box yMax] > $strip_top} {
+        lappend row [$box yMin]
+        if {[$inst getOrient] ne "R0" || [$box yMax] > $strip_top} {
             lappend wrong "[$inst getName] [$inst getOrient]"
         }
     }
+    if {[llength [lsort -unique $row]] > 1} { lappend wrong "not in one row" }
     judge macros/south_strip [expr {[llength $files_128x64] && ![llength $wrong]}] \
-        "128x64 files below the column, turned east-west; wrong: $wrong"
+        "128x64 files in one row below the column, upright; wrong: $wrong"
 
     # Pins
     check_pins lanes     lane*      west  {M4 M6}
