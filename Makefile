@@ -240,9 +240,9 @@ top-signoff: $(TOP)/final.odb $(TOP)/final.gds port-views
 CI := $(BUILD)/ci
 
 CI_STEPS           := ci-model lane-bench ci-function ci-flow port-eqcheck ci-early ci-floorplan
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PORT_CHECKS     ?= lock,design
-SIGNOFF_CORES      := 4
+SIGNOFF_CORES      := 8
 
 PORT_CLOCKS := core_clk lane_fclk[0] lane_fclk[1] scan_clk
 
