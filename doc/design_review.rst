@@ -45,9 +45,11 @@ DR-5    With map_ready registered, a one-cycle low      serious   map_ready driv
 DR-6    Shifting a 0 through a reset synchronizer       serious   In scan_mode every domain reset is the raw      scan shift simulation
         resets its domain, and a 1 in the stall flop              pin, and scan_en drives every clock gate's
         closes the stage clocks.                                  test enable.
-DR-7    The column used 392 of 396 um, leaving 4 um     serious   Counter macros turned long side east-west in    floorplan check
-        for 128x64 macros 8.36 um by 33.6 um.                     one row, outline derived from the partition
-                                                                  area, channel, spine and strip.
+DR-7    The column used 392 of 396 um, leaving 4 um     serious   Outline derived from the partition area,        floorplan check
+        for 128x64 macros 8.36 um by 33.6 um.                     channel, spine and strip. The macros were to
+                                                                  be turned east-west, but turned they leave
+                                                                  their M4 pins off the tracks, so they stand
+                                                                  upright in one row of a 38.8 um strip.
 DR-8    core_clk from a south pin needs about 390 um    serious   Pin at mid-height on the east edge, trunk both  flat timing
         of trunk to port 7, so insertion reached 480              ways on M7 between the reserved stripes,
         to 690 ps against 595 ps, and branches drifted            branches balanced with wire.

@@ -680,7 +680,7 @@ Edge   Register                                          Place
 =====  ================================================  ==========
 
 The response carries no valid bit, and the port takes it at edge 4. The
-statement of work allows up to 6 edges, and the testbench asserts exactly 4. A write
+specification allows up to 6 edges, and the testbench asserts exactly 4. A write
 issued at edge 0 (``ctx_wr_valid``, ``ctx_wr_chan``, ``ctx_wr_data``) is
 registered by the spine at edge 1 and written into the macros at edge 2. A
 read whose macro sample falls on the edge at which the same row is written

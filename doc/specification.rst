@@ -108,7 +108,7 @@ flight during a stall (four) and one for the pair in the update stage.
 4 Context round trip
 ====================
 
-The statement of work allows 6 core cycles from the port's request register
+The specification allows 6 core cycles from the port's request register
 to its response register. The design uses 4, as shown in the following table.
 
 =====  ===============================================  ==================
@@ -272,7 +272,7 @@ south, with a channel of width ``c`` between neighbours. The spine of width
 ``s`` runs north-south between the column and the east edge, and the south
 strip of height ``t`` lies below the column. With partition height ``h`` and
 width ``w``, the outline is ``8h + 7c + t`` tall and ``w + s`` wide, and the
-statement of work asks for it to be twice as tall as wide::
+specification asks for it to be twice as tall as wide::
 
    h w = A
    8h + 7c + t = 2 (w + s)
@@ -284,14 +284,17 @@ rounded to whole rows of 0.27 um. The fixed sizes are the following:
 * ``c`` = 8.1 um (30 rows). At the spine each channel carries the 296
   context, sweep, settings and status wires of the partition above it, and the
   clock, reset and scan wires of its middle, about 306 in all. M2, M4 and M6
-  give 64 horizontal tracks per um, so 8.1 um is used to 60%. The statement of
-  work allows up to 12 um.
+  give 64 horizontal tracks per um, so 8.1 um is used to 60%. The specification
+  allows up to 12 um.
 * ``s`` = 24.03 um. It holds two 32x46 macros side by side for each port
   (6.08 um wide each, 2 um halos and a 4.05 um gap) and a 5 um column of spine
   registers and channel map next to the partition.
-* ``t`` = 24.03 um. It holds the four 128x64 macros turned so that their
-  33.6 um side runs east-west (8.36 um tall with halos of 2 um) and a row of
-  configuration and sweep logic above them.
+* ``t`` = 38.8 um in the layout. The plan turned the four 128x64 macros so
+  that their 33.6 um side ran east-west, in a strip of 24.03 um. Turned on its
+  side a macro leaves its 0.024 um M4 pin squares across the M4 tracks, and
+  the router reached none of its pins in any turned orientation, so the
+  macros stand upright as the kit draws them, in one row with halos of 2 um,
+  with the configuration and sweep logic beside and above them.
 
 Each partition also has a 0.54 um ring between its core and its edge, so its
 outline is 1.08 um larger in each direction than ``h`` and ``w``. The floorplan
@@ -313,7 +316,10 @@ height over width               2.04                  2.04
 
 The margin ring and the row rounding leave the aspect within 2% of 2. The
 floorplan script recomputes every size from the synthesized cell area, so the
-figures follow the netlist.
+figures follow the netlist. At the frozen RTL, with the partition sized for
+the area after repair and the tree and the strip grown to hold the upright
+macros, the block is 262.6 by 548.1 um, 2.09 times as tall as wide
+(section 16).
 
 8.2 Macros and pins
 -------------------
@@ -321,8 +327,8 @@ figures follow the netlist.
 Each port's two 32x46 macros stand at the south end of that port's slice of
 the spine, next to its context pins, with their pins facing west. The mapper
 outputs cross the spine on M6 over the macros, which block M1 to M4, and on M4
-beside them. The four 128x64 macros stand in one row along the south edge with
-their pins facing north. The configuration, reset and scan pins of the top sit
+beside them. The four 128x64 macros stand upright in one row along the south edge
+with their pins facing west. The configuration, reset and scan pins of the top sit
 on the south edge east of that row.
 
 8.3 M7 reserve

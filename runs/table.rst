@@ -1,0 +1,48 @@
+.. ============================================================================
+.. table.rst : layout and sign-off runs of both levels
+.. ============================================================================
+
+==========
+Run table
+==========
+
+1 Partition tdec_port
+=====================
+
+The runs of the partition are listed in the following table. Setup is at SS
+and hold at SS and FF in the functional mode unless stated, in ps, on
+extracted wires after the finish stage. Overflow is that of the last global
+route before detailed routing, and DRC counts the router's markers.
+
+===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
+Run  Stage    Setup WNS  TNS  Hold SS  Hold FF  Shift hold  Overflow  DRC  Cell area   Result
+===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
+P0   place    +58.9      0    n/a      n/a      n/a         0         n/a  6,488 um2   ideal clocks, the trial of the outline
+P1   final    +26.0      0    +33.4    +12.3    -69.7       160       0    7,354 um2   sign-off slack fails in shift
+P2   final    +20.6      0    +27.9    +6.2     +5.3        1         0    7,311 um2   slack and electrical pass
+P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246 um2   whole sign-off, 25 pass, 2 fail
+===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
+
+2 Top tdec_top
+==============
+
+The runs of the top are listed in the following table, with the flow's own
+figures on extracted wires for R13 to R16 and at the named stage before
+that. Cells are the top's own.
+
+===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+Run  Stage                       Setup WNS  TNS      Hold     Overflow  DRC    Cells   Result
+===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+R1   tree, one call              -469.8     -36,784  -576.8   n/a       n/a    46,336  top registers 500 ps behind the partition pins
+R3   tree, two calls             +0.7       0        +10.1    n/a       n/a    39,959  register tree first, trunk balanced behind the mux
+R4   global route, 0.25          n/a        n/a      n/a      4,059     n/a    n/a     stopped before repair
+R6   detailed route start        +25.3      0        +10.4    4         n/a    42,000  2,896 pins without access point
+R11  detailed route              -44.8      -137     +10.0    0         1,494  49,735  upright counter macros
+R12  detailed route              +10.7      0        +10.1    0         374    48,768  keep-outs at partition pins, macros off M5 tracks
+R13  final, GDS                  -0.2       -0.3     +9.5     0         0      49,678  second detailed route call clears the markers
+R15  final, GDS                  +15.1      0        +12.5    0         0      47,288  repair on extracted wires after detailed route
+R16  final, GDS, whole sign-off  +21.2      0        +15.2    0         0      46,704  hold cell after each scan_in port buffer
+===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+
+The records of the runs that decided something are in this folder, and the
+pictures of the final layouts are tdec_port.png and tdec_top.png.
