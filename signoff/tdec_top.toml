@@ -78,14 +78,6 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in scan_mode the bypass mux passes rst_n straight to the top's flops, timed against scan_clk"
 
-# The partition's view is written in func, so in shift its scan outputs
-# carry no arc. The chains inside are timed at the partition's own level.
-[[crossing]]
-scheme = "other"
-from   = ["u_port*.scan_out"]
-modes  = ["shift"]
-reason = "partition chain outputs, which the functional view of the partition leaves unclocked in shift"
-
 # Bits 91:81 of the context word are zero, so the partition's view gives
 # these pins no arc and the spine registers see them as unclocked
 [[crossing]]
