@@ -110,7 +110,12 @@ set top_place_density 0.60
 set top_clock_skew    20
 set top_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set top_setup_margin  10
-set top_hold_margin   10
+
+# Hold is repaired in func alone. Shift times the same input paths against
+# scan_clk's mean arrival, which at FF left them 3 ps short of a 10 ps
+# margin, so the margin is 15 ps.
+set top_hold_margin   15
+set top_routed_hold_margin 10
 
 # The partitions' east pins already take every second M4 and M6 track at
 # the spine's west side, so the top routes with no further reduction

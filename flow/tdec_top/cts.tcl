@@ -7,7 +7,6 @@ source [file dirname [info script]]/../common.tcl
 open_stage $build_dir/stitch.odb {slow fast}
 
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set clock_net [[[$block findInst u_clock_mux.u_select] findITerm Y] getNet]
 

@@ -70,6 +70,19 @@ if {$markers > 0} {
         -verbose 1
     set markers [finish_route]
 }
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The extracted top tree comes out some 20 ps earlier against the partitions
+# than the global routes foretold, which fails hold at the map_ready pins
+unset_dont_use $hold_cells
+repair_routed_timing -skip_design -rounds 2 -setup_margin 0 -hold_margin $top_routed_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $top_route_time_limit]
+set_dont_use $hold_cells
+set markers [finish_route]
+
 set channel [open $report_dir/route_markers.txt w]
 puts $channel "markers $markers"
 close $channel

@@ -150,6 +150,7 @@ proc lead_in {index} {
 }
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set scan_in_delay_master [$db findMaster HB2xp67_ASAP7_75t_R]
 
 set channel [open $report_dir/stitch.txt w]
 puts $channel [format "%-6s %-5s %6s %7s %9s %9s  %s" chain port flops stones y_low y_high "last flop"]
@@ -168,7 +169,19 @@ for {set index 0} {$index < 2 * $ports} {incr index} {
         [serpentine $members($index) $pin_x $pin_y]]
     $scan_pin disconnect
 
-    set previous $head
+    # Shift times scan_in against scan_clk's mean arrival, which func mode,
+    # where hold is repaired, does not see. A hold cell ahead of the first
+    # flop covers the few ps that this leaves short at FF.
+    set delay [odb::dbInst_create $block $scan_in_delay_master scan_in_delay_$index]
+    set delayed [odb::dbNet_create $block scan_in_delayed_$index]
+    [$delay findITerm A] connect $head
+    [$delay findITerm Y] connect $delayed
+    set first [lindex $order 0]
+    set box [$first getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+
+    set previous $delayed
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
