@@ -18,7 +18,7 @@ TOP_SDC  ?= constraints/tdec_top_func.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan place ci-flow ci clean FORCE \
+.PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-eqcheck \
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
@@ -232,6 +232,37 @@ $(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
 # The whole sign-off of the top, which needs the partition's own to pass
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds port-views
 	signoff run signoff/tdec_top.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their sources to GDS, the sign-off command at each level,
+# the project's own checks on what it signed, and the hand-off views. Every
+# step runs even after a failure, and the status says whether any failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory port-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level. The netlists and
+# parasitics are the ones that the whole sign-off run wrote.
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	@mkdir -p $(HANDOFF)/tdec_port $(HANDOFF)/tdec_top
+	cp $(PORT)/final.gds $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib \
+	   $(PORT)/tdec_port_typical.lib $(PORT)/tdec_port_fast.lib $(HANDOFF)/tdec_port/
+	cp $(PORT_SIGNED)/layout/final.v $(HANDOFF)/tdec_port/tdec_port.v
+	cp $(PORT_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_port/
+	cp constraints/tdec_port_func.sdc constraints/tdec_port_shift.sdc $(HANDOFF)/tdec_port/
+	cp $(TOP)/final.gds $(HANDOFF)/tdec_top/tdec_top.gds
+	cp $(TOP_SIGNED)/layout/final.v $(HANDOFF)/tdec_top/tdec_top.v
+	cp $(TOP_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_top/
+	cp constraints/tdec_top_func.sdc constraints/tdec_top_shift.sdc $(HANDOFF)/tdec_top/
 
 # ----------------------------------------------------------------------------
 # Continuous integration
