@@ -15,6 +15,7 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 PORT_SDC ?= constraints/tdec_port_func.sdc
 PORT_SHIFT_SDC ?= constraints/tdec_port_shift.sdc
 TOP_SDC  ?= constraints/tdec_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl
 
@@ -23,7 +24,7 @@ COMMON   := flow/settings.tcl flow/common.tcl
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
         top-synth top-floorplan top-scan top-place top-image tool-versions \
-        top-stitch top-cts top-route top-final top-gds top-signoff
+        top-stitch top-cts top-route top-final top-gds top-signoff top-eco
 
 synth:     port-synth top-synth
 floorplan: port-floorplan top-floorplan
@@ -229,8 +230,27 @@ $(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/final.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/final_image.log)
 
-# The whole sign-off of the top, which needs the partition's own to pass
-top-signoff: $(TOP)/final.odb $(TOP)/final.gds port-views
+# Shift-mode hold and the cfg_out_ready port buffer, mended on the routed
+# top. Make it with -o on the final top and partition files, or their
+# stamps may start the earlier stages again.
+top-eco: $(TOP)/eco.gds $(TOP)/eco.png
+
+$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v &: $(TOP)/eco.stamp
+	SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ENV) $(call layout,flow/tdec_top/eco.tcl,$(TOP)/logs/eco.log)
+
+$(TOP)/eco.gds: $(TOP)/eco.def $(PORT)/final.gds
+	$(call stream_blocks,tdec_top,$(TOP)/eco.def,$@,$(TOP)/logs/eco_gds.log,$(PORT)/tdec_port.lef,$(PORT)/final.gds)
+
+$(TOP)/eco.png: $(TOP)/eco.def $(PORT)/tdec_port.lef flow/image.tcl
+	DEF=$(TOP)/eco.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+	$(call picture,flow/image.tcl,$(TOP)/logs/eco_image.log)
+
+# The whole sign-off of the top, on the ECO layout, which needs the
+# partition's own to pass
+top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 	signoff run signoff/tdec_top.toml
 
 # ----------------------------------------------------------------------------
@@ -259,7 +279,7 @@ handoff:
 	cp $(PORT_SIGNED)/layout/final.v $(HANDOFF)/tdec_port/tdec_port.v
 	cp $(PORT_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_port/
 	cp constraints/tdec_port_func.sdc constraints/tdec_port_shift.sdc $(HANDOFF)/tdec_port/
-	cp $(TOP)/final.gds $(HANDOFF)/tdec_top/tdec_top.gds
+	cp $(TOP)/eco.gds $(HANDOFF)/tdec_top/tdec_top.gds
 	cp $(TOP_SIGNED)/layout/final.v $(HANDOFF)/tdec_top/tdec_top.v
 	cp $(TOP_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_top/
 	cp constraints/tdec_top_func.sdc constraints/tdec_top_shift.sdc $(HANDOFF)/tdec_top/

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/tdec_top/synth.v"
-def   = "build/tdec_top/final.def"
-gds   = "build/tdec_top/final.gds"
+def   = "build/tdec_top/eco.def"
+gds   = "build/tdec_top/eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -90,10 +90,10 @@ reason = "constant zero outputs of the partition"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the layout drives each partition scan_in from the top chain, where the RTL drives it from the top pin, and scan_en = 0 leaves it unread in functional mode"
 
 # ----------------------------------------------------------------------------
 # Structure
