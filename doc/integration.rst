@@ -135,7 +135,19 @@ them are estimates.
 
 The items still open at hand-off are listed in the following table.
 
-======  ==========================================================================
-Item    Status
-======  ==========================================================================
-======  ==========================================================================
+==================  ==============================================================
+Item                Status
+==================  ==============================================================
+sign-off            not passed at either level; the misses stand in the project's
+                    pending list and in the README
+top IR drop         5.48% against the top's 1% share, at the lower register file
+                    of each port
+flat timing         setup misses by 33.7 ps at SS on map*_ready into the
+                    partitions, and core_clk reaches the partition registers in
+                    634 ps against 595 ps
+abutted lane pins   the lane pins have no top wire or top buffer; the partition's
+                    port buffer sits right behind each pin
+utilization         the partition fills 55.1% of its core against 54%
+marker format       the marker profiles are this block's own, not the IEEE 802.3
+                    alignment marker format
+==================  ==============================================================
