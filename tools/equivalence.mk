@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence of a layout netlist with the RTL
+# equivalence.mk : equivalence of a layout netlist with the RTL
 # ============================================================================
 
 EQCHECK_WALL    := 600
