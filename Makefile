@@ -3,7 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 BUILD    := build
 PORT     := $(BUILD)/tdec_port
@@ -20,7 +20,7 @@ TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 COMMON   := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
-        ci-model lane-bench ci-function ci-early ci-floorplan port-eqcheck \
+        ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
         top-synth top-floorplan top-scan top-place top-image tool-versions \
@@ -290,7 +290,7 @@ handoff:
 
 CI := $(BUILD)/ci
 
-CI_STEPS           := ci-model lane-bench ci-function ci-flow port-eqcheck ci-early ci-floorplan
+CI_STEPS           := ci-model lane-bench ci-function ci-flow port-equivalence ci-early ci-floorplan
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PORT_CHECKS     ?= lock,design
 SIGNOFF_CORES      := 8
@@ -336,8 +336,8 @@ $(CI)/tdec_port/gplace.def $(CI)/tdec_port/gplace.v &: $(PORT)/gplace.odb flow/e
 	DATABASE=$(PORT)/gplace.odb DEF=$(CI)/tdec_port/gplace.def VERILOG=$(CI)/tdec_port/gplace.v \
 	$(call layout,flow/export.tcl,$(CI)/tdec_port/export.log)
 
-port-eqcheck: $(CI)/tdec_port/gplace.v
-	$(call equivalence,tdec_port,$(CI)/tdec_port/eqcheck,$<,$(RTL),$(PORT_CLOCKS),$(PORT)/stages)
+port-equivalence: $(CI)/tdec_port/gplace.v
+	$(call equivalence,tdec_port,$(CI)/tdec_port/equivalence,$<,$(RTL),$(PORT_CLOCKS),$(PORT)/stages)
 
 # The top's configuration reads every corner's view of the partition
 ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-views
