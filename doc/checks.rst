@@ -36,6 +36,7 @@ flat hold WNS, with TNS                             at least 0 ps at SS and FF  
 SLVT share of the cells of each level               at most 25%                 check-vt
 shift through every scan chain                      no wrong bit                check-scan
 control outputs after reset                         never unknown               check-reset
+each abutted lane pin meets one partition buffer    no other load               check-lane-buffers
 ==================================================  ==========================  ===========
 
 Each target runs the scripts in the following table, and ``make -k checks``
@@ -50,6 +51,8 @@ check-flat   ``scripts/flat_timing.tcl``
 check-vt     ``scripts/vt_share.tcl``
 check-scan   ``scripts/scan_chains.py``, ``tests/scan_shift_tb.sv``
 check-reset  ``tests/reset_x_tb.sv``
+check-lane-  ``scripts/check_lane_buffers.py``, which stands in for the sign-off port-buffer
+buffers      item that cannot see through the partition's view
 ===========  ===========================================================================
 
 3 Inputs
