@@ -42,7 +42,7 @@ R12  detailed route              +10.7      0        +10.1    0         374    4
 R13  final, GDS                  -0.2       -0.3     +9.5     0         0      49,678  second detailed route call clears the markers
 R15  final, GDS                  +15.1      0        +12.5    0         0      47,288  repair on extracted wires after detailed route
 R16  final, GDS, whole sign-off  +21.2      0        +15.2    0         0      46,704  hold cell after each scan_in port buffer
-ECO  ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  shift hold and removal met, ir fails (5.48%)
+ECO  ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  25 pass, ir (5.48%) and record fail, 3 open
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The records of the runs that decided something are in this folder, and the

@@ -34,14 +34,22 @@ router markers              0            0
 2 Whole sign-off of the ECO layout
 ==================================
 
-The whole run passed every check but these::
+The whole run on the ECO layout passed 25 checks, drc, lvs, slack, clocks,
+equiv, rtl and gatesim among them, and ended::
 
     OPEN  parasitics   0 of 3 items passed
     OPEN  electrical   12 of 13 items passed
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 5.4814 % (at most 1), 38.4 mV at g_spine[6].u_spine.u_ram_lo.u_macro
             fail drop/VSS: 5.2334 % (at most 1), 36.6 mV at g_spine[2].u_spine.u_ram_lo.u_macro
+    OPEN  levels       0 of 1 items passed
+    ERROR record       0 of 1 items passed
+    figures: die_area_um2=1.4394e+05 power_mw=405.3 setup_slack_ns=0.018522 hold_slack_ns=0.014715
+    SIGNOFF FAIL tdec_top (not signed off): 25 passed; failed: ir, record; open: parasitics, electrical, levels
 
+The pending list was read when the run began, before the ir and record rows
+were added, so those two show as failures. Levels waits for a whole run of
+the partition on its allowances, and record for a run with --record.
 The two open items are the abutted lane pins, which the top reads through the
 partition's view. The drop sits at the lower 32x46 register file of every
 port, whose supply pins reach the grid at one node, because the grid
