@@ -17,7 +17,7 @@ PORT_SHIFT_SDC ?= constraints/tdec_port_shift.sdc
 TOP_SDC  ?= constraints/tdec_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 
-COMMON   := flow/settings.tcl flow/common.tcl
+COMMON   := flow/settings.tcl flow/common.tcl tools/router.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \

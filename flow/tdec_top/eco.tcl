@@ -114,7 +114,7 @@ detailed_route \
     -top_routing_layer M7 \
     -droute_time_limit $top_route_time_limit \
     -verbose 1
-set markers [finish_route]
+set markers [route_markers]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -147,5 +147,5 @@ puts $channel "moved        $moved"
 puts $channel "rerouted     [dict size $touched]"
 puts $channel "markers      $markers"
 puts $channel "antennas     [check_antennas -report_file $report_dir/eco_antennas.rpt]"
-puts $channel "wiring       [check_wiring]"
+puts $channel "wiring       [wiring_faults]"
 close $channel

@@ -37,5 +37,5 @@ report_clock_hierarchy final
 
 set channel [open $report_dir/final_routing.txt w]
 puts $channel "antennas     [check_antennas -report_file $report_dir/final_antennas.rpt]"
-puts $channel "wiring       [check_wiring]"
+puts $channel "wiring       [wiring_faults]"
 close $channel

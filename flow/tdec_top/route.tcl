@@ -14,7 +14,7 @@ defer_partition_hold
 # On global routes the repair would also buffer every net into or over a
 # partition against crosstalk, which no limit asks for. That took 17,700
 # buffers and overflowed the routes at the partitions' pins.
-set_signoff_parts -noise_cures 0 -block_copies 0
+plain_repair
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -60,7 +60,7 @@ detailed_route \
 # The first call gives up after a few rounds that do not close, with a few
 # hundred markers left at the channel mouths. A second call goes on from
 # its wires and clears them.
-set markers [finish_route]
+set markers [route_markers]
 if {$markers > 0} {
     detailed_route \
         -output_drc $report_dir/route_drc_second.rpt \
@@ -68,7 +68,7 @@ if {$markers > 0} {
         -top_routing_layer M7 \
         -droute_time_limit $top_route_time_limit \
         -verbose 1
-    set markers [finish_route]
+    set markers [route_markers]
 }
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -77,11 +77,9 @@ if {$markers > 0} {
 # The extracted top tree comes out some 20 ps earlier against the partitions
 # than the global routes foretold, which fails hold at the map_ready pins
 unset_dont_use $hold_cells
-repair_routed_timing -skip_design -rounds 2 -setup_margin 0 -hold_margin $top_routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $top_route_time_limit]
+routed_repair $top_routed_hold_margin M7 $top_route_time_limit
 set_dont_use $hold_cells
-set markers [finish_route]
+set markers [route_markers]
 
 set channel [open $report_dir/route_markers.txt w]
 puts $channel "markers $markers"
