@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../tools/router.tcl
 
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -57,6 +58,30 @@ proc open_stage {database {corners slow}} {
     read_views $corners
     read_db $database
     apply_constraints
+}
+
+# ----------------------------------------------------------------------------
+# Top column
+# ----------------------------------------------------------------------------
+
+# Rounds a length up to a whole number of grid steps, in nanometres
+proc grid_ceil {value grid} {
+    set step [expr {round($grid * 1000)}]
+    expr {(round($value * 1000) + $step - 1) / $step * $step / 1000.0}
+}
+
+# The south strip is as tall as an upright counter macro with its halos.
+# A partition's M4 and M6 pins lie on its own tracks, and the top's router
+# reaches them only where they also lie on the top's, so each partition
+# stands on a multiple of both pitches (0.048 and 0.064 um).
+proc top_column {partition_height} {
+    set master [[ord::get_db] findMaster fakeregfile_128x64]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set macro  [expr {[$master getHeight] / double($dbu)}]
+    set strip  [expr {max($::top_strip, $::top_margin + $macro + 2 * $::macro_halo)}]
+    set bottom [grid_ceil $strip $::pin_grid]
+    set pitch  [grid_ceil [expr {$partition_height + $::top_channel}] $::pin_grid]
+    list $bottom $pitch [expr {$bottom + 7 * $pitch + $partition_height}]
 }
 
 # ----------------------------------------------------------------------------

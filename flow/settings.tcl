@@ -43,13 +43,21 @@ set row_height     0.270
 set site_width     0.054
 set utilization    0.54
 
-# The outline is sized for the final layout. Beyond the scan flops, which
-# are counted exactly, port buffers and placement repair add about 6% and
-# the clock tree and hold buffers about 5% more.
+# The outline is frozen at 143,943 um2, twice as tall as wide. The partition
+# takes the shape that gives that outline, and the expected final area is
+# only reported against it. Beyond the scan flops, which are counted
+# exactly, port buffers and placement repair add about 6% and the clock
+# tree and hold buffers about 5% more.
+set block_area     143943.0
+set block_aspect   2.0
 set repair_growth  0.06
 set tree_growth    0.05
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
+
+# Each lane's FIFO storage stands beside its capture column, so that the
+# lane tree stays within the west end of the partition
+set fifo_density   0.60
 
 # Pins stay clear of the straps, which end at the core
 set core_margin    0.54
@@ -62,6 +70,7 @@ set core_margin    0.54
 set top_channel     8.100
 set top_spine      24.030
 set top_strip      24.030
+set pin_grid        0.192
 set top_margin      1.080
 set macro_halo      2.000
 set spine_logic     5.022
@@ -159,6 +168,11 @@ set clock_max_slew    55
 set setup_margin      10
 set hold_margin       10
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Extraction moved hold by up to 10 ps against the estimate, so routed
+# layouts are repaired again to keep 5 ps at sign-off
+set routed_hold_margin 10
+set route_time_limit   900
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -56,6 +56,33 @@ clock_tree_synthesis \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
     -no_gate_clones
+
+# The tree builder puts a root buffer between each clock pin and its mux.
+# It drives one mux input a few microns away and only adds its delay to
+# every register, so the mux takes the pin's net again.
+set muxes {u_core_clock.u_select g_lane_clock[0].u_lane_clock.u_select g_lane_clock[1].u_lane_clock.u_select}
+foreach port {core_clk lane_fclk[0] lane_fclk[1]} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set output [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach load [$output getITerms] {
+            if {![$load isOutputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[string map {\\ {}} [[$load getInst] getName]] ni $muxes} continue
+        set name [$buffer getName]
+        $load disconnect
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $load connect $net
+        puts "cts: root buffer $name taken out of $port"
+    }
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

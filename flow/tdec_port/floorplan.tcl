@@ -29,15 +29,20 @@ foreach inst [$block getInsts] {
     }
 }
 set final_area [expr {($cell_area + $scan_area) * (1 + $repair_growth) * (1 + $tree_growth)}]
-set core_area  [expr {$final_area / $utilization}]
 
-# The top stacks eight partitions with seven channels and the south strip,
-# and is twice as tall as the partition width plus the spine, so
-# 8 h + 7 c + t = 2 (w + s) gives w = 4 h + (7 c + t - 2 s) / 2.
-set offset  [expr {(7 * $top_channel + $top_strip - 2 * $top_spine) / 2}]
-set height  [expr {(-$offset + sqrt($offset * $offset + 16 * $core_area)) / 8}]
-set rows    [expr {int(round($height / $row_height))}]
-set sites   [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# The frozen outline, twice as tall as wide, is cut into the column of eight
+# partitions with seven channels and the south strip, and the spine. The
+# partition height is rounded down to whole rows, and the width then fills
+# the outline's area.
+set outline_width  [expr {sqrt($block_area / $block_aspect)}]
+set outline_height [expr {$block_aspect * $outline_width}]
+lassign [top_column 0.0] strip
+set height [expr {($outline_height - $strip - 7 * $top_channel) / 8 - 2 * $core_margin}]
+set rows   [expr {int(floor($height / $row_height))}]
+lassign [top_column [expr {$rows * $row_height + 2 * $core_margin}]] strip pitch outline_height
+set width  [expr {$block_area / $outline_height - $top_spine - 2 * $core_margin}]
+set sites  [expr {int(floor($width / $site_width))}]
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -166,6 +171,25 @@ foreach lane {0 1} {
     set group [odb::dbGroup_create $region capture_lane$lane]
     dict for {name inst} $flops { $group addInst $inst }
     puts "capture lane $lane: [dict size $flops] flops in a column [format %.2f $width] um wide"
+
+    # FIFO storage in a fence of its own east of the column
+    set pattern [format {^u_front\.gen_lane\[%d\]\.u_fifo\.storage} $lane]
+    set storage {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+            lappend storage $inst
+        }
+    }
+    set fifo_left  [expr {$core_left + $width}]
+    set fifo_width [expr {[llength $storage] * $flop_area / $fifo_density / ($high - $low)}]
+    set fifo_width [expr {ceil($fifo_width / $site_width) * $site_width}]
+    set region [odb::dbRegion_create $block fifo_lane$lane]
+    odb::dbBox_create $region \
+        [expr {round($fifo_left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round(($fifo_left + $fifo_width) * $dbu)}] [expr {round($high * $dbu)}]
+    set group [odb::dbGroup_create $region fifo_lane$lane]
+    foreach inst $storage { $group addInst $inst }
+    puts "fifo lane $lane: [llength $storage] flops in a fence [format %.2f $fifo_width] um wide"
 }
 
 # ----------------------------------------------------------------------------

@@ -49,6 +49,12 @@ detailed_route \
     -top_routing_layer M6 \
     -verbose 1
 
+# Hold in both modes on extracted wires, so that the sign-off keeps its
+# margin after the estimate's error
+unset_dont_use $hold_cells
+routed_repair $routed_hold_margin M6 $route_time_limit
+set_dont_use $hold_cells
+
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 puts "route: $antennas antenna violations"
 

@@ -34,12 +34,6 @@ set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 set count [llength $partitions]
 
-# Rounds a length up to a whole number of grid steps, in nanometres
-proc grid_ceil {value grid} {
-    set step [expr {round($grid * 1000)}]
-    expr {(round($value * 1000) + $step - 1) / $step * $step / 1000.0}
-}
-
 # The register files' pins are 0.024 um squares on their west edge, reached
 # along M4. Where an M5 track runs over a pin the router drops a via into it
 # and breaks the end-of-line rules beside it, so each macro starts half an
@@ -52,20 +46,10 @@ proc off_m5_tracks {x} {
     expr {$nm / 1000.0}
 }
 
-# Column of partitions with the south strip below and the spine to the east.
-# A partition's M4 and M6 pins lie on its own tracks, and the router reaches
-# them only where they also lie on the top's. Each partition therefore
-# stands on a multiple of both pitches (0.048 and 0.064 um), which widens
-# the strip and the channels by less than 0.2 um.
-# The strip is as tall as an upright counter macro with its halos (see
-# below), which takes it past the planned height.
+# Column of partitions with the south strip below and the spine to the east
 set counter_master [$db findMaster fakeregfile_128x64]
-set strip_height   [expr {max($top_strip, $top_margin + [microns [$counter_master getHeight]] + 2 * $macro_halo)}]
-set pin_grid         0.192
-set partition_bottom [grid_ceil $strip_height $pin_grid]
-set partition_pitch  [grid_ceil [expr {$partition_height + $top_channel}] $pin_grid]
-set die_width  [expr {$partition_width + $top_spine}]
-set die_height [expr {$partition_bottom + ($count - 1) * $partition_pitch + $partition_height}]
+lassign [top_column $partition_height] partition_bottom partition_pitch die_height
+set die_width [expr {$partition_width + $top_spine}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
