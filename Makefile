@@ -268,21 +268,87 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level. The netlists and
-# parasitics are the ones that the whole sign-off run wrote.
-HANDOFF := $(BUILD)/handoff
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, from the final
+# databases as they stand, so that the hand-off never starts a layout stage.
+# The parasitics are extracted afresh from those databases. Each SDC is the
+# project's, with its mean clock arrivals resolved on the hand-off netlist
+# and parasitics, so that it reads no other file. The hand-off ends by
+# reading each level's views back together in the timer.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_PORT := $(HANDOFF)/tdec_port
+HANDOFF_TOP  := $(HANDOFF)/tdec_top
+PORT_FINAL   ?= $(PORT)/final.odb
+TOP_FINAL    ?= $(TOP)/eco.odb
+
+.PHONY: handoff-views handoff-sdc handoff-read
 
 handoff:
-	@mkdir -p $(HANDOFF)/tdec_port $(HANDOFF)/tdec_top
-	cp $(PORT)/final.gds $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib \
-	   $(PORT)/tdec_port_typical.lib $(PORT)/tdec_port_fast.lib $(HANDOFF)/tdec_port/
-	cp $(PORT_SIGNED)/layout/final.v $(HANDOFF)/tdec_port/tdec_port.v
-	cp $(PORT_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_port/
-	cp constraints/tdec_port_func.sdc constraints/tdec_port_shift.sdc $(HANDOFF)/tdec_port/
-	cp $(TOP)/eco.gds $(HANDOFF)/tdec_top/tdec_top.gds
-	cp $(TOP_SIGNED)/layout/final.v $(HANDOFF)/tdec_top/tdec_top.v
-	cp $(TOP_SIGNED)/parasitics/*.spef $(HANDOFF)/tdec_top/
-	cp constraints/tdec_top_func.sdc constraints/tdec_top_shift.sdc $(HANDOFF)/tdec_top/
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-sdc
+	@$(MAKE) --no-print-directory handoff-read
+
+# Each netlist and GDS is the one written with the database of its name
+PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.v) $(PORT_FINAL:.odb=.gds) $(PORT)/tdec_port.lef \
+                    $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib $(PORT)/tdec_port_fast.lib
+TOP_VIEWS_FINAL  := $(TOP_FINAL:.odb=.v) $(TOP_FINAL:.odb=.gds)
+
+# $(call older,FILE,THAN) fails when FILE is older than THAN
+older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
+
+# A view older than its database is left from an earlier layout. A top older
+# than the partition's abstract or timing views was built on an earlier
+# partition, and a top GDS older than the partition's merged an earlier one.
+handoff-views:
+	@for file in $(PORT_FINAL) $(PORT_VIEWS_FINAL) $(TOP_FINAL) $(TOP_VIEWS_FINAL) $(LANE_REPORT); do \
+	    test -s $$file || { echo "FAIL  hand-off input missing: $$file"; exit 1; }; \
+	done
+	@for file in $(PORT_VIEWS_FINAL); do $(call older,$$file,$(PORT_FINAL)); done
+	@for file in $(TOP_VIEWS_FINAL); do $(call older,$$file,$(TOP_FINAL)); done
+	@for file in $(filter %.lef %.lib,$(PORT_VIEWS_FINAL)); do $(call older,$(TOP_FINAL),$$file); done
+	@$(call older,$(TOP_FINAL:.odb=.gds),$(PORT_FINAL:.odb=.gds))
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF)/logs
+	cp $(PORT_FINAL:.odb=.gds) $(HANDOFF_PORT)/tdec_port.gds
+	cp $(PORT_FINAL:.odb=.v) $(HANDOFF_PORT)/tdec_port.v
+	cp $(PORT)/tdec_port.lef $(HANDOFF_PORT)/tdec_port.lef
+	cp $(PORT)/tdec_port_slow.lib $(HANDOFF_PORT)/tdec_port_SS.lib
+	cp $(PORT)/tdec_port_typical.lib $(HANDOFF_PORT)/tdec_port_TT.lib
+	cp $(PORT)/tdec_port_fast.lib $(HANDOFF_PORT)/tdec_port_FF.lib
+	cp $(TOP_FINAL:.odb=.gds) $(HANDOFF_TOP)/tdec_top.gds
+	cp $(TOP_FINAL:.odb=.v) $(HANDOFF_TOP)/tdec_top.v
+	cp $(LANE_REPORT) $(HANDOFF)/lanes.rst
+	@LEVEL=tdec_port DATABASE=$(PORT_FINAL) FOLDER=$(HANDOFF_PORT) \
+	$(call timer,scripts/handoff_extract.tcl,$(HANDOFF)/logs/extract_tdec_port.log); \
+	$(call verdict,$(HANDOFF)/logs/extract_tdec_port.log,^\[ERROR )
+	@LEVEL=tdec_top DATABASE=$(TOP_FINAL) FOLDER=$(HANDOFF_TOP) \
+	$(call timer,scripts/handoff_extract.tcl,$(HANDOFF)/logs/extract_tdec_top.log); \
+	$(call verdict,$(HANDOFF)/logs/extract_tdec_top.log,^\[ERROR )
+
+# $(call handoff_sdc,LEVEL,MODE,PROJECT_SDC,DATABASE)
+handoff_sdc = LEVEL=$(1) MODE=$(2) SDC=$(3) LAYOUT=$(4) FOLDER=$(HANDOFF)/$(1) PARTITION=$(HANDOFF_PORT) \
+              $(call timer,scripts/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$(1)_$(2).log); \
+              $(call verdict,$(HANDOFF)/logs/sdc_$(1)_$(2).log,^\[ERROR )
+
+handoff-sdc:
+	@$(call handoff_sdc,tdec_port,func,$(PORT_SDC),$(PORT_FINAL))
+	@$(call handoff_sdc,tdec_port,shift,$(PORT_SHIFT_SDC),$(PORT_FINAL))
+	@$(call handoff_sdc,tdec_top,func,$(TOP_SDC),$(TOP_FINAL))
+	@$(call handoff_sdc,tdec_top,shift,$(TOP_SHIFT_SDC),$(TOP_FINAL))
+
+# Every level and mode is read, even after a failure. A missing file, a
+# failed read or a name that matches nothing fails.
+handoff-read:
+	@mkdir -p $(HANDOFF)/logs
+	@status=0; \
+	for level in tdec_port tdec_top; do \
+	    for mode in func shift; do \
+	        log=$(HANDOFF)/logs/read_$${level}_$$mode.log; \
+	        LEVEL=$$level MODE=$$mode FOLDER=$(HANDOFF)/$$level PARTITION=$(HANDOFF_PORT) \
+	        $(call timer,scripts/handoff_read.tcl,$$log); \
+	        ($(call verdict,$$log,^slack )) || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -391,10 +457,20 @@ check-lane-buffers:
 	python3 scripts/check_lane_buffers.py $(TOP_NETLIST) $(PORT_NETLIST)
 
 # Lanes A and B are measured on the partition, and each of the sixteen adds
-# its own top wire
+# its own top wire. The report names every file that it was taken from, and
+# LANE_RUN, if given, names the run in the run table.
+LANE_REPORT := $(CHECKS)/lanes/report.rst
+LANE_RUN    ?=
+
 check-lanes: $(foreach corner,$(CORNERS),$(CHECKS)/lanes/port_$(corner).txt $(CHECKS)/lanes/top_$(corner).txt)
+	@rm -f $(LANE_REPORT)
 	python3 scripts/lane_report.py --partition $(CHECKS)/lanes/port_*.txt --top $(CHECKS)/lanes/top_*.txt \
-	    > $(CHECKS)/lanes/report.txt; status=$$?; cat $(CHECKS)/lanes/report.txt; exit $$status
+	    --input "partition layout=$(PORT_LAYOUT)" --input "partition constraints=$(PORT_SDC)" \
+	    $(foreach corner,$(CORNERS),--input "partition parasitics $(corner)=$(call parasitics,$(PORT_SIGNED),$(corner))") \
+	    --input "top layout=$(TOP_LAYOUT)" --input "partition abstract=$(PORT)/tdec_port.lef" \
+	    $(foreach corner,$(CORNERS),--input "partition view $(corner)=$(call partition_view,$(corner))") \
+	    $(foreach corner,$(CORNERS),--input "top parasitics $(corner)=$(call parasitics,$(TOP_SIGNED),$(corner))") \
+	    --run "$(LANE_RUN)" --report $(LANE_REPORT)
 
 $(CHECKS)/lanes/port_%.txt: FORCE
 	@mkdir -p $(@D)

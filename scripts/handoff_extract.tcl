@@ -1,0 +1,37 @@
+# ============================================================================
+# handoff_extract.tcl : parasitics and abstract of a final layout
+# ============================================================================
+
+source [file dirname [info script]]/check_views.tcl
+
+set level  [setting LEVEL]
+set folder [setting FOLDER]
+
+read_db [input_file DATABASE]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Without -for_timing an open or a short stops the extraction, which is
+# wanted for a layout that leaves the project
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The kit's rules hold one RC model, so every corner gets the same file
+write_spef $folder/${level}_SS.spef
+foreach corner {TT FF} {
+    file copy -force $folder/${level}_SS.spef $folder/${level}_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# The partition's abstract comes from its own views step. The top's shapes
+# are kept, not whole layers, so that the free M7 stripes stay open.
+if {$level eq "tdec_top"} {
+    write_abstract_lef $folder/$level.lef
+}
+
+puts "PASS  $level parasitics written to $folder"
+exit 0
