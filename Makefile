@@ -18,6 +18,7 @@ TOP_SDC  ?= constraints/tdec_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl tools/router.tcl
+TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \
@@ -175,19 +176,19 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	BLACK_BOXES=tdec_port BOX_LIBERTY=$(PORT)/tdec_port_slow.lib \
 	$(call synthesize,tdec_top,$(TOP),$(TOP_SDC),$(RTL))
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(PORT)/tdec_port.lef $(COMMON) flow/tdec_top/floorplan.tcl $(TOP_SDC) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(PORT)/tdec_port.lef $(TOP_COMMON) flow/tdec_top/floorplan.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
-$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(COMMON) flow/tdec_top/scan.tcl $(TOP_SDC) FORCE
+$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(TOP_COMMON) flow/tdec_top/scan.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/scan.tcl,$(TOP)/logs/scan.log)
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(COMMON) flow/tdec_top/place.tcl $(TOP_SDC) FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TOP_COMMON) flow/tdec_top/place.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
@@ -197,25 +198,25 @@ $(TOP)/place.png: $(TOP)/place.def $(PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/place.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/image.log)
 
-$(TOP)/stitch.stamp: $(TOP)/place.odb $(COMMON) flow/tdec_top/stitch.tcl $(TOP_SDC) FORCE
+$(TOP)/stitch.stamp: $(TOP)/place.odb $(TOP_COMMON) flow/tdec_top/stitch.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/stitch.odb: $(TOP)/stitch.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/stitch.tcl,$(TOP)/logs/stitch.log)
 
-$(TOP)/cts.stamp: $(TOP)/stitch.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/cts.tcl $(TOP_SDC) FORCE
+$(TOP)/cts.stamp: $(TOP)/stitch.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/cts.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/cts.tcl,$(TOP)/logs/cts.log)
 
-$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/route.tcl $(TOP_SDC) FORCE
+$(TOP)/route.stamp: $(TOP)/cts.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/route.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/route.tcl,$(TOP)/logs/route.log)
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/finish.tcl $(TOP_SDC) FORCE
+$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/finish.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
@@ -235,7 +236,7 @@ $(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
 # stamps may start the earlier stages again.
 top-eco: $(TOP)/eco.gds $(TOP)/eco.png
 
-$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(COMMON) flow/tdec_top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v &: $(TOP)/eco.stamp

@@ -8,6 +8,7 @@
 # abstract for the top.
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/tdec_top/settings.tcl
 
 set level $::env(LEVEL)
 set def   $::env(DEF)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
 
 open_stage $build_dir/stitch.odb {slow fast}
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
 
 # The scenes take the partition and register file views along with the
 # cells, or every path through a partition would go untimed

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
 
 read_views
 read_verilog $::env(NETLIST)
@@ -213,14 +214,21 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Partitions bring their grid up to M6. The macros have M4 rails, which the
-# counter macros' turn makes vertical, so those are reached from M6.
+# Partitions bring their grid up to M6
 define_pdn_grid -name partitions -macro -cells tdec_port -voltage_domains CORE -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name context -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid context -layers {M4 M5}
-define_pdn_grid -name counters -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid counters -layers {M4 M6}
+
+# The register files' supply pins are M4 rails across the whole macro. The
+# core grid's M5 straps stop at the macro's halo, so each macro gets M5
+# straps of its own over its full height, clear of the signal pins at its
+# west edge, and every rail meets each of them.
+foreach {grid master} {context fakeregfile_32x46 counters fakeregfile_128x64} {
+    define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE -halo $macro_halo
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing \
+        -pitch $macro_m5_pitch -offset $macro_m5_offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 pdngen
 
 # ----------------------------------------------------------------------------

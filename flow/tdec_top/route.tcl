@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1

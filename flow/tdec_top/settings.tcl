@@ -1,0 +1,69 @@
+# ============================================================================
+# settings.tcl : layout settings of the top alone
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Spine columns beside each port's register files
+set spine_logic     5.022
+set spine_gap       4.050
+set strip_gap       4.050
+
+# Stripes of M7 kept free for the chip's own buses
+set reserve_layer   M7
+set reserve_width   3.200
+set reserve_pitch   9.600
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 straps over each register file, past its west pin column
+set macro_m5_pitch  1.536
+set macro_m5_offset 1.200
+
+# Top straps on M7 lie between the reserved stripes
+set m7_width       0.544
+set m7_spacing     0.096
+set m7_offset      4.800
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set top_place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Skew among the top's own registers, so that the 100 ps across the
+# hierarchy leaves the partition its 50 ps and the partition pins 30 ps
+set top_clock_skew    20
+set top_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set top_setup_margin  10
+
+# Hold is repaired in func alone. Shift times the same input paths against
+# scan_clk's mean arrival, which at FF left them 3 ps short of a 10 ps
+# margin, so the margin is 15 ps.
+set top_hold_margin   15
+set top_routed_hold_margin 10
+
+# The partitions' east pins already take every second M4 and M6 track at
+# the spine's west side, so the top routes with no further reduction
+set top_routing_adjustment 0.0
+set top_route_time_limit   900
+
+# ----------------------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------------------
+
+# The upright counter macros stand apart so that the sweep logic and the
+# escapes of their 158 west-side pins fit between them
+set counter_gap 16.0
+
+# Room for the router at the partitions' east and context pins
+set pin_keepout   1.620
+set channel_mouth 40.000
