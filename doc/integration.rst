@@ -9,40 +9,121 @@ Chixoy-TDEC integration notes
 1 Block
 =======
 
-Chixoy-TDEC is a hard block on ASAP7 that decodes eight ports of 256b/257b
-transcoded Reed-Solomon decoder output into 66b blocks for the ODUflex mapper,
-at 1.0625 GHz. The lanes enter on the west edge, the mapper outputs leave on
-the east edge, and configuration, reset and scan use the south edge. The
-outline is about twice as tall as wide. Its final size is given in the README,
-and the sizes at the estimate are derived in section 8 of the Chixoy-TDEC
-specification. The port behaviour and register map are given in the
-Chixoy-TDEC interface document.
+Chixoy-TDEC is a hard block on ASAP7 that decodes the 256b/257b transcoded
+output of eight Reed-Solomon decoders into 66b blocks for the ODUflex mapper,
+at 1.0625 GHz. The eight port partitions stand in one column against the west
+edge, port 0 at the south, with the spine and its register files to the east
+and the counter register files in a strip along the south edge. The lanes
+enter on the west edge, the mapper outputs leave on the east edge, and
+configuration, reset and scan use the south edge. The block routes up to M7
+and leaves a third of the M7 tracks to the chip.
 
-2 Pins
+What is seen at the ports and registers is given in the Chixoy-TDEC
+interface, and the sizes, clock trees and power grid are derived in the
+Chixoy-TDEC specification. **The block is not signed off**, and section 11
+lists what is open.
+
+2 Outline
+=========
+
+The outline follows from the partition's cell area, as the Chixoy-TDEC
+specification derives in section 8.1. The outline of the layout handed off
+now (the top's run R16 with its ECO, on the partition's run P3) and the
+planned outline of the next layout are listed in the following table. The
+planned figures are not measured, and the positions are derived from the
+floorplan script.
+
+==================================  ====================  ==========================
+Figure                              Planned               R16 with ECO, P3
+==================================  ====================  ==========================
+block width                         267.2 um              262.602 um
+block height                        534.4 um              548.142 um
+height over width                   2.0                   2.09
+block area                          about 142,800 um2     143,943 um2
+partition outline                   243.2 x 54.8 um       238.572 x 56.430 um
+south edge of partition 0 (y0)      38.784 um             38.784 um
+partition pitch                     62.976 um             64.704 um
+core_clk pin height                 about 286.6 um        293.463 um
+M7 left free                        33.5%                 34.1%
+==================================  ====================  ==========================
+
+Partition ``p`` stands at x = 0 with its south edge at ``y0 + p`` times the
+partition pitch.
+
+3 Pins
 ======
+
+3.1 Pins by edge
+----------------
 
 The pins are listed by edge in the following table.
 
-======  ==============================================  ======  ======  =============================
-Edge    Pins                                            Count   Layers  Order
-======  ==============================================  ======  ======  =============================
-West    lane_fclk[15:0], lane_rst_n[15:0],              4,256   M4, M6  lanes 0 to 15 from the south,
-        lane{k}_data, _valid, _cws, _uncorr, _chan                      lane 2p and 2p+1 at port p
-East    map{p}_data, _keep, _tag, _valid, _ready        4,312   M4, M6  ports 0 to 7 from the south
-East    core_clk                                        1       M6      mid-height, between ports 3
-                                                                        and 4
-South   rst_n, cfg_in_*, cfg_out_*, scan_clk,           106     M3, M5  east of the counter macros
-        scan_mode, scan_en, scan_in[15:0],
+======  ==============================================  ======  ===============  ==============================
+Edge    Pins                                            Count   Layers           Order
+======  ==============================================  ======  ===============  ==============================
+West    lane_fclk[15:0], lane_rst_n[15:0],              4,256   M4 2,128,        lanes 0 to 15 from the south,
+        lane{k}_data[256:0], _valid, _cws, _uncorr,             M6 2,128         lane 2p in the south half and
+        _chan[3:0]                                                               lane 2p+1 in the north half of
+                                                                                 partition p
+East    map{p}_data[527:0], _keep[1:0], _tag[6:0],      4,312   M4 2,160,        ports 0 to 7 from the south,
+        _valid, _ready                                          M6 2,152         at their partitions' heights
+East    core_clk                                        1       M6               mid-height, in the channel
+                                                                                 between ports 3 and 4
+South   rst_n, cfg_in_*, cfg_out_*, scan_clk,           106     M3 53, M5 53     east of the counter register
+        scan_mode, scan_en, scan_in[15:0],                                       files, by name
         scan_out[15:0]
-======  ==============================================  ======  ======  =============================
+======  ==============================================  ======  ===============  ==============================
 
-Each lane's pins sit at the heights of its partition's pins, so the decoders
-must sit against the west edge in port order from the south. The mapper pins
-of a port sit at the heights of that port's partition. Every input is timed
-with a BUFx4_ASAP7_75t_R driver, and every output with a 4 fF load.
+The supply pins are given in section 5.1.
 
-3 Clocks and constraints
-========================
+3.2 Positions and pitch
+-----------------------
+
+Every lane pin is a copy of its partition's west pin, on the same layer and at
+the same height, and lies on the die edge because the partitions stand against
+it. A lane therefore meets the partition's port buffer with no top wire, and
+its decoder must sit against the west edge at that partition. The partition
+places the 266 pins of lane A from 0.54 um above its south edge up to its
+mid-height, and those of lane B from its mid-height up to 0.54 um below its
+north edge. The order from the south is ``data[0]`` to ``data[131]``,
+``lane_fclk``, ``lane_rst_n``, ``data[132]`` to ``data[256]``, ``valid``,
+``cws``, ``uncorr`` and ``chan[0]`` to ``chan[3]``, so each lane's clock and
+reset sit at the middle of its stretch.
+
+Every mapper pin takes the layer and height of its partition's east pin. The
+partition places its 539 east pins from 0.54 um above its south edge to 0.54 um
+below its north edge, in the order ``map_data[0]`` to ``map_data[268]``,
+``map_ready``, ``map_data[269]`` to ``map_data[527]``, ``map_keep``,
+``map_tag`` and ``map_valid``.
+
+The south pins run in name order (``cfg_in_data[0]`` first and
+``scan_out[15]`` last) from 85.55 um, east of the counter register files, to
+1 um short of the east edge.
+
+On every edge the pins alternate between two layers, the first pin on the
+lower layer, and each layer's pins are spread evenly over that layer's own
+tracks. Neighbouring west and east pins of one layer are 4 or 5 M4 tracks
+(0.192 or 0.240 um) or 3 or 4 M6 tracks (0.192 or 0.256 um) apart. The mean
+pitch of one layer, which follows from the outline, is listed in the following
+table.
+
+=====================================  ============  ==================
+Pins                                   Planned       R16 with ECO, P3
+=====================================  ============  ==================
+lane pins, M4 or M6                    0.202 um      0.208 um
+mapper pins, M4 or M6                  0.199 um      0.205 um
+south pins, M3 or M5                   3.41 um       3.32 um
+=====================================  ============  ==================
+
+Every input was timed with a BUFx4_ASAP7_75t_R driving its pin and every output
+with a load of 4 fF. A weaker driver or a larger load needs the block's paths
+timed again.
+
+4 Clocks and timing
+===================
+
+4.1 Clocks
+----------
 
 The clocks are listed in the following table.
 
@@ -55,14 +136,52 @@ lane_fclk[15:0]    0.941 ns    func   forwarded by each decoder, 1.0625 GHz
 scan_clk           10 ns       shift  tester, shift only
 =================  ==========  =====  ==============================================
 
-The block's insertion of ``core_clk`` is at most 595 ps from its pin, with at
-most 100 ps of skew across the block. The chip's tree must deliver
-``core_clk`` to the pin with the latency that it assumes for the mapper and
-the configuration stream. Each lane clock reaches its capture flops within
-350 ps of the block pin.
+4.2 core_clk
+------------
 
-The chip must meet the port timing in the following table. Delays count from
-the clock edge named in the reference column.
+The chip delivers ``core_clk`` to the pin at mid-height of the east edge. The
+block's own tree reaches every register of both levels within 595 ps of that
+pin, with at most 100 ps of skew across all of them. The mapper and
+configuration budgets of section 4.4 count from the mean arrival of
+``core_clk`` at the block's registers, not from its pin. The chip's registers
+on those interfaces must therefore be clocked at that mean arrival, which lies
+one block insertion after the pin.
+
+4.3 Lanes
+---------
+
+Each lane is captured on its own forwarded clock. The lane pins abut the
+partition pins, so the capture tree starts at the block pin, and it reaches the
+264 capture flops of the lane within 350 ps with at most 80 ps of skew. Each
+lane's data and sideband must change between 0 and 350 ps after the rising
+edge of that lane's clock at the block pin, at SS and at FF. The chip's wires
+from the decoder must keep this window, and the decoders sit against the west
+edge in port order from the south. Hold on the lane inputs is padded inside
+the partition.
+
+The two lanes of a port carry the two blocks of each pair, and they cross into
+``core_clk`` through separate FIFOs of 6 entries, each followed by two holding
+words. At full rate a FIFO slot is written again 5 lane cycles after it was
+written, and 6 when a synchronizer resolves a cycle late (Chixoy-TDEC
+specification, section 12). The second holding word lets the leading lane pop
+its block one core edge before its partner's arrives, and the sixth FIFO entry
+covers the late resolution. The block therefore tolerates a skew of less than one lane
+clock period (0.941 ns) between the rising edges at the block pins that
+capture the two blocks of one pair, with either lane leading. The rule counts
+blocks, not clock edges, so a decoder whose two lane clocks differ in
+frequency must keep the blocks of each pair within that skew. With a skew of
+one period or more, the leading lane's blocks wait in its FIFO and take the
+entry kept for a late resolution, so the FIFO can overflow at full rate. Every
+overflow is counted as a drop and starts a resync of the port, which relocks
+all its channels. Below full rate every lane cycle without a block frees an
+entry, so more skew is absorbed, but only the bound at full rate is
+guaranteed.
+
+4.4 Constraints
+---------------
+
+The port timing that the chip must meet is listed in the following table.
+Delays count from the clock edge named in the reference column.
 
 ============  =====  ==============================  ===============  ===============
 Interface     Mode   Reference                       Input delay      Output delay
@@ -70,84 +189,263 @@ Interface     Mode   Reference                       Input delay      Output del
 lane{k}_*     func   lane_fclk{k} edge at the pin    0 to 0.350 ns
 map{p}_*      func   mean core_clk arrival           0 to 0.420 ns    0 to 0.420 ns
 cfg_*         func   mean core_clk arrival           0 to 0.380 ns    0 to 0.380 ns
+scan_in/out   func   mean core_clk arrival           0 to 0.100 ns    0 to 0.100 ns
 every port    shift  mean scan_clk arrival           0 to 3.0 ns      0 to 3.0 ns
 ============  =====  ==============================  ===============  ===============
 
-``rst_n`` and ``lane_rst_n[15:0]`` are asynchronous. They may assert at any
-time and are synchronized inside. The SDC of each mode is part of the hand-off
-and bounds the crossings inside the block with a one-period
-``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. The chip
+``map{p}_ready`` is not registered at the partition, because a registered
+ready would lose one beat and repeat the next. Its 420 ps therefore cover the
+path into the partition up to the skid buffer's registers and clock gates.
+The SDC of each mode is part of the hand-off and bounds the crossings inside
+the block with a one-period ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. The chip
 must not add clock groups between ``core_clk`` and the lane clocks at the
 block's level, because they would remove those bounds.
 
-4 M7 reserve
-============
+4.5 Timing figures
+------------------
 
-The block routes to M7 and leaves a third of the M7 tracks free over its whole
-outline for the chip's line-side buses. The free tracks are vertical stripes
-3.2 um wide on a 9.6 um pitch, the first starting at the west edge. The LEF
-marks the rest of M7 as obstructed, and the chip may route through the
-stripes without checking the block's wires. Layers above M7 are free.
+The timing figures of the layout handed off are listed in the following
+table. Flat timing reads the top's netlist with each partition's netlist and
+parasitics.
+
+==================================  ===============  ==============================  ==========================
+Figure                              Limit            Measured                        Run
+==================================  ===============  ==============================  ==========================
+core_clk insertion to the           at most 595 ps   608.5 to 634.4 ps at SS,        flat timing, R16 with
+partition registers                                  **missed**                      ECO and P3
+core_clk insertion to the top's     at most 595 ps   564.7 to 611.0 ps at SS         flat timing, R16 with
+registers                                                                            ECO and P3
+core_clk skew across both levels    at most 100 ps   69.7 ps at SS, 36.0 ps at FF    flat timing, R16 with
+                                                                                     ECO and P3
+core_clk insertion inside the                        269 ps at SS, skew 12.6 ps      P3
+partition
+lane insertion from the pin         at most 350 ps   174 / 196 ps at SS              P3
+lane skew at the capture flops      at most 80 ps    2.8 / 2.9 ps at SS              P3
+setup at SS                         at least 0 ps    +20.1 ps partition, +18.5 ps    P3, ECO on R16
+                                                     top, flat **-33.7 ps**
+hold at SS and FF                   at least 0 ps    partition +33.3 / +9.2 ps,      P3, ECO on R16
+                                                     top +41.2 / +14.7 ps
+shift hold at FF                    at least 0 ps    partition +0.07 ps, top         P3, ECO on R16
+                                                     +14.7 ps
+==================================  ===============  ==============================  ==========================
 
 5 Power
 =======
 
-The supply pins are ``VDD`` and ``VSS``, as M7 straps between the reserved
-stripes, to be joined by the chip's grid from above. The block is allotted 3%
-static IR drop, shared as 2% inside each port partition and 1% in the block's
-top level. The drop of the chip's grid to the block's M7 pins is outside this
-share. IR analysis takes the SRAMs at 2 mW for each of the sixteen 32x46 and
-4 mW for each of the four 128x64 macros.
+5.1 Supply pins
+---------------
 
-6 Scan
-======
+The supply pins ``VDD`` and ``VSS`` are vertical M7 straps over the height of
+the core. Each reserve pitch holds one VDD and one VSS strap, between two
+reserved stripes (section 6), and the chip's grid joins them from above. Their
+geometry, as the top's floorplan script sets it, is listed in the following
+table.
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-shifted by ``scan_clk`` at up to 100 MHz with ``scan_mode`` and ``scan_en``
-at 1. Chain ``2p + c`` runs through a sixteenth of the top's flops and then
-through chain ``c`` of port ``p``. Lockup latches sit at every change of clock tree, so the
-chains can be concatenated or shifted in parallel. ``scan_mode`` must be held
-at 0 in functional operation. Capture uses the functional clocks.
+==================================  ==========
+Figure                              Value
+==================================  ==========
+strap width                         0.544 um
+gap between the VDD and VSS strap   0.096 um
+pitch of a pair                     9.6 um
+first pair from the west edge       4.8 um
+==================================  ==========
 
-7 Hand-off views
-================
+5.2 IR-drop share
+-----------------
 
-The views are built by the Makefile from a clean checkout and are listed in
-the following table.
+The specification allows a static drop of 3% per rail. The block counts its 3%
+from its M7 straps, which its analysis takes as held at the supply over their
+whole length. Of the 3%, 2% is allotted to the top, from the straps to the
+partitions' M6 supply pins, the register files and the top's own cells, and 1%
+to each partition, from its M6 pins to its cells. The two shares add along the
+path to a partition's cells. The chip's grid must therefore bring VDD and VSS
+to every M7 strap, and its own drop down to the straps is part of the chip's
+budget, not the block's. The analysis takes the register files at 2 mW for
+each of the sixteen 32x46 and 4 mW for each of the four 128x64 macros, and the
+cells at the activity of the workload run.
 
-=========  =====================================================================
-View       Content
-=========  =====================================================================
-GDS        merged layout of the top with the eight partitions and the SRAMs
-LEF        abstract with pins, M7 obstructions outside the reserved stripes and
-           the supply pins
-Liberty    timing models at SS and FF, for func and shift
-netlist    Verilog netlist after routing, with scan
-SPEF       parasitics at SS and FF, of the top and of the partition
-SDC        constraints for func and shift
-=========  =====================================================================
+5.3 Power figures
+-----------------
 
-The SRAMs have a typical view only, so the Liberty figures of paths through
-them are estimates.
+The power figures of the layout handed off are listed in the following table.
 
-8 Open items
+=================================  ==============  ============================  ==============
+Figure                             Limit           Measured                      Run
+=================================  ==============  ============================  ==============
+static drop in the top             at most 2%      5.48% VDD, 5.23% VSS,         ECO on R16
+                                                   **missed**, at the lower
+                                                   32x46 macro of every port
+drop at the partitions' supply     within the      1.24%                         ECO on R16
+pins                               top's 2%
+static drop in a partition         at most 1%      0.41%                         P3
+power of the block                                 405.3 mW                      ECO on R16
+power of one partition                             27.57 mW                      P3
+=================================  ==============  ============================  ==============
+
+6 M7 reserve
 ============
 
-The items still open at hand-off are listed in the following table.
+A third of the M7 tracks stays free over the whole outline for the chip's
+line-side buses. The free tracks are vertical stripes 3.2 um wide on a 9.6 um
+pitch, the first starting at the west edge, each 50 of every 150 M7 tracks.
+The stripes are routing obstructions in the block's own layout, so they hold no
+wire and no strap of the block, and the chip may route through them without
+checking the block's wires. The share is exactly one third where the width is
+a multiple of 9.6 um and depends on the last stripe otherwise, so it is given
+for each outline in section 2. Layers above M7 are free.
 
-==================  ==============================================================
-Item                Status
-==================  ==============================================================
-sign-off            not passed at either level; the misses stand in the project's
-                    pending list and in the README
-top IR drop         5.48% against the top's 1% share, at the lower register file
-                    of each port
-flat timing         setup misses by 33.7 ps at SS on map*_ready into the
-                    partitions, and core_clk reaches the partition registers in
-                    634 ps against 595 ps
-abutted lane pins   the lane pins have no top wire or top buffer; the partition's
-                    port buffer sits right behind each pin
-utilization         the partition fills 55.1% of its core against 54%
-marker format       the marker profiles are this block's own, not the IEEE 802.3
-                    alignment marker format
-==================  ==============================================================
+7 Resets
+========
+
+Both resets are asynchronous and active low. Each level releases them through
+its own two-flop synchronizers, so they may be asserted and released at any
+time, and a pulse shorter than a cycle still resets. What each reset does
+alone, and the first access after it ends, are given in the Chixoy-TDEC
+interface, sections 2.2 to 2.4. They are summarized in the following table.
+
+================  ============================  ===========================================
+Reset             Domain                        Alone
+================  ============================  ===========================================
+rst_n             the top and the core side     clears every pipeline, the channel map and
+                  of every port                 the settings, then initializes the register
+                                                files for 128 cycles, during which
+                                                ``cfg_in_ready`` is low and every channel
+                                                stays disabled until configured
+lane_rst_n[k]     the lane side of lane k       empties lane k's FIFO and resyncs its port,
+                                                whose 16 channels relock, and leaves every
+                                                other port running
+================  ============================  ===========================================
+
+A lane FIFO's write pointer is reset on its lane clock. The chip must therefore
+keep ``lane_fclk[k]`` running through every reset of lane ``k`` or of the core,
+or hold ``lane_rst_n[k]`` low until the clock runs. A running lane clock that
+stops is harmless while no reset is asserted or released. In shift mode each
+domain reset follows its pin directly.
+
+8 Settings in traffic
+=====================
+
+The channel map and the global settings may be written while the channels
+that use them carry traffic. Each pair of blocks takes each setting at one
+fixed point of the port pipeline, so a change takes effect at one pair of the
+stream for each kind of setting, and a change of framing or profile does not
+relock the channel. The rule, with the first pair that sees a new value and
+the outcome for blocks in the FIFOs, the pipeline and the skid buffer, is
+given in the Chixoy-TDEC interface, section 11.
+
+9 Scan
+======
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
+``2p + c`` runs through a sixteenth of the top's scan flops and then through
+chain ``c`` of partition ``p``, which runs through core flops, the flops of lane
+``c`` and core flops again before it leaves on ``scan_out``. A chain bound for
+a northern port first takes single top flops about every 100 um of height
+along the spine. Every scan flop drives its successor from QN, so a chain with
+an odd number of flops inverts. The length and inversion of every chain are
+written by the scan shift check (Chixoy-TDEC physical and gate checks,
+section 7).
+
+A lockup latch (DLLx1_ASAP7_75t_R) stands wherever a chain passes from one
+clock tree to another, that is where the top's segment hands over to the
+partition and where the partition's chain enters and leaves the lane's flops. Each latch
+is clocked by the tree of the segment that ends and is open while that clock
+is low, so the first flop of the next segment cannot take a new bit one shift
+early. Every chain therefore holds three latches, and all 16 chains can be
+shifted in parallel.
+
+The conditions of each phase are listed in the following table.
+
+==========  ==========  =========  ======================  ======================
+Phase       scan_mode   scan_en    Clocks                  Resets
+==========  ==========  =========  ======================  ======================
+shift       1           1          scan_clk at up to       held high, and each
+                                   100 MHz, core_clk and   follows its pin
+                                   lane_fclk held low
+capture     0           0          functional clocks       as in func mode
+function    0           0          functional clocks       as in func mode
+==========  ==========  =========  ======================  ======================
+
+In shift mode the root mux of every tree selects ``scan_clk``, and
+``scan_en`` opens every clock gate. The root muxes are plain AND-OR cells, so
+``scan_mode`` may change only while ``scan_clk`` and the functional clocks are
+low. Shift is timed with every scan port at 0 to 3.0 ns from the mean arrival
+of ``scan_clk``, and capture is timed in func mode.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the views of each level from its final database into
+``build/handoff`` and ends by reading each level's views back together in the
+timer. They are listed in the following table.
+
+=========  ==============================================  ==============================
+View       tdec_top                                        tdec_port
+=========  ==============================================  ==============================
+GDS        the top with the eight partitions merged        the partition
+LEF        abstract that keeps the top's own shapes, so    abstract of the partition
+           the reserved M7 stripes stay open
+Liberty                                                    SS, TT and FF
+netlist    after routing and the ECO, with scan            after routing, with scan
+SPEF       extracted from the final database, one file     extracted from the final
+           for each corner with the kit's single RC model  database, as for the top
+SDC        func and shift                                  func and shift
+=========  ==============================================  ==============================
+
+Each SDC is the project's, with every mean clock arrival resolved to the
+register clock pin nearest that mean, so it reads no other file. The per-lane
+report at SS and FF comes with the views. No Liberty view of the whole block
+is built, so the chip times the block flat from its netlists and parasitics,
+as the project's flat timing does. The register files have a typical view
+only, so every figure that rests on their timing or power is an estimate.
+
+11 Items not signed off
+=======================
+
+Every item that is not signed off is listed with its figure in the following
+table.
+
+=========================  =====================================================  ==============
+Item                       Figure and cause                                       Run
+=========================  =====================================================  ==============
+sign-off verdict           partition 25 checks pass, structure and record fail.   P3, ECO on R16
+                           Top 25 checks pass, ir and record fail, and
+                           parasitics, electrical and levels are open.
+top IR drop                5.48% (VDD) and 5.23% (VSS) against 2%, at the lower   ECO on R16
+                           32x46 macro of every port, whose supply pins reach
+                           the grid at one point. The partitions' supply pins
+                           see 1.24%, so the straps over the column are too
+                           sparse as well.
+flat setup                 -33.7 ps at SS (TNS -1,096 ps) from ``map*_ready``     flat timing,
+                           into the keep and tag field of the skid buffer,        ECO on R16
+                           whose clock arrives 75 ps before the mean. Each        and P3
+                           level passes alone.
+core_clk insertion         608.5 to 634.4 ps at SS against 595 ps                 flat timing,
+                                                                                  ECO on R16
+                                                                                  and P3
+partition utilization      55.1% against 54%, from the lane hold padding          P3
+outline                    2.09 times as tall as wide against 1.98 to 2.02        R16
+levels and record          the top needs a new whole run of the partition, and    P3, ECO on R16
+                           a run with the record has not been made for the top
+abutted lane pins          sign-off cannot see the partition's port buffer        ECO on R16
+                           behind the 4,256 lane pins, nor give their wires
+                           parasitics. The project's lane buffer check and
+                           flat timing stand in.
+partition shift hold       passes by 0.07 ps at FF                                P3
+top size                   46,808 placed cells of its own against 30,000          ECO on R16
+                           planned, from repeaters and hold cells. The 22,810
+                           synthesized cells are within the limit.
+rebuild                    the layouts that the current flow builds have not      none
+                           been signed off
+block views                no Liberty view of the whole block (section 10)        none
+marker format              the marker profiles are this block's own, not the      none
+                           IEEE 802.3 alignment marker format, and the Clause
+                           119 descrambling of the header bit was not checked
+                           against the standard's text
+design limits              lane skew below one period (section 4.3), lane clocks  mutant runs
+                           that run through every reset (section 7), settings
+                           that meet pairs in flight and do not relock a
+                           channel (section 8), and three mutants that survive,
+                           which no port shows
+=========================  =====================================================  ==============

@@ -50,10 +50,18 @@ every register is clocked by ``scan_clk``, and the 16 scan chains run from
 ----------
 
 ``rst_n`` resets the core domain (the top and the core side of every port).
-``lane_rst_n[k]`` resets the lane side of lane ``k``. Both are asynchronous,
-active low and released through a synchronizer in the domain they reset. In
-shift mode every domain reset follows its pin directly, so shifting never
-resets a register.
+``lane_rst_n[k]`` resets the lane side of lane ``k``. Both are asynchronous and
+active low. A reset takes effect as soon as its pin falls, and it ends at the
+second rising edge of the domain's clock that samples the pin high, because it
+is released through a two-flop synchronizer in that domain. In shift mode every
+domain reset follows its pin directly, so shifting never resets a register.
+
+The write pointer of a lane FIFO is reset on the lane's own clock. Each
+``lane_fclk[k]`` must therefore run from the assertion to the release of every
+reset of lane ``k`` or of the core, unless ``lane_rst_n[k]`` is held low until
+the clock runs again. A lane clock that starts only after the core side has
+left reset moves the write pointer under a running reader, and the FIFO then
+shows its old words as new blocks.
 
 No port accepts a transfer while the logic behind it is in reset. The rules
 are listed in the following table.
@@ -63,13 +71,14 @@ Port                       Behaviour while the logic behind it is in reset
 =========================  ==========================================================
 lane{k}_* inputs           ignored while lane k or the core is in reset, and such a
                            block is not counted as a drop
-map{p}_valid               low while the core is in reset
-cfg_in_ready               low while the core is in reset and until the
+map{p}_valid               low from the first core_clk edge after rst_n falls. A beat
+                           that is valid with ready high at that edge transfers.
+cfg_in_ready               low from the moment rst_n falls and until the
                            initialization sweep ends
-cfg_out_valid              low while the core is in reset
+cfg_out_valid              low from the moment rst_n falls
 =========================  ==========================================================
 
-After ``rst_n`` releases, the top runs the initialization sweep. It writes the
+After the core reset ends, the top runs the initialization sweep. It writes the
 initial context (section 6.1) to every context row and zero to every counter
 row, which takes 128 core cycles. Until it ends, ``cfg_in_ready`` is low and
 every block that reaches the head of a lane FIFO is dropped and counted. The
@@ -82,7 +91,8 @@ written them.
 A reset of the core domain alone, with the lanes running, has these effects:
 
 * Every port pipeline, skid buffer, holding register and delta register is
-  cleared. A beat held for the mapper is lost and ``map{p}_valid`` goes low.
+  cleared. A beat held for the mapper is lost unless it transfers at the first
+  edge, and ``map{p}_valid`` goes low.
 * Every lane FIFO is held empty, so blocks that arrive during the reset are
   lost without being counted.
 * The channel map, the global settings, the drop, resync and status registers
@@ -95,20 +105,43 @@ A reset of the core domain alone, with the lanes running, has these effects:
   every context to the initial context. Each port then resynchronizes its lanes
   (section 7.2). This resync is not counted.
 
+The first accesses after the release are listed in the following table, with
+``R`` the core_clk edge at which the reset ends.
+
+========================  ==========================================================
+Access                    First possible
+========================  ==========================================================
+configuration word        ``cfg_in_ready`` rises after edge R + 128, so the first
+                          word transfers at edge R + 129
+lane block                the FIFOs are read again after edge R + 8, and blocks that
+                          reach a head before the sweep ends are dropped and counted
+pair                      the first pair after the sweep whose two blocks both carry
+                          ``cws``. It is flagged and relocks every channel of the
+                          port (section 7.3).
+counter READ              returns 0
+channel map, settings     read back their reset values until written
+========================  ==========================================================
+
 2.4 Reset of one lane domain alone
 ----------------------------------
 
 A reset of lane ``k`` alone affects only the port that owns it:
 
-* The lane's capture registers and FIFO are cleared, its ``valid`` is ignored,
-  and bit ``k mod 2`` of that port's ``pstat_lane_up`` is low.
+* The lane's FIFO is emptied, its ``valid`` is ignored, and bit ``k mod 2`` of
+  that port's ``pstat_lane_up`` is low.
 * The port's core side sees the reset through a synchronizer and starts a
-  resync, which is counted once. While either lane is in reset, as seen in the
-  core domain, the port stays in resync and every block of the other lane is
-  discarded and counted as a drop of that lane.
-* After the release, pairing resumes when both lanes present a codeword start
-  (section 7.2), and every channel of the port relocks.
+  resync. It is counted once when the port was in step, and not at all when
+  the port was already resynchronizing. While either lane is in reset, as seen
+  in the core domain, the port stays in resync and every block of the other
+  lane is discarded and counted as a drop of that lane.
 * Counters, the channel map and the other ports are not affected.
+
+After the release, the lane side writes its FIFO again from the block that it
+captures at the tenth rising edge of ``lane_fclk[k]`` that samples
+``lane_rst_n[k]`` high. The core side reads the FIFO again after the tenth
+core_clk edge that samples it high. Blocks before these points are ignored and
+not counted. Pairing resumes when both heads carry ``cws`` (section 7.2), and
+every channel of the port relocks (section 7.3).
 
 3 Top ports
 ===========
@@ -385,8 +418,11 @@ a relock or an initialization therefore only refills the descrambler state.
 -------------
 
 Each lane crosses into the core domain through its own FIFO of 6 entries and a
-holding register. A pair is taken when both holding registers are full and the
-pipeline advances. The two blocks of a pair must agree on ``cws`` and ``chan``.
+holding register of two words. A pair is taken when both holding registers are
+full and the pipeline advances. The two blocks of a pair must agree on ``cws``
+and ``chan``. They must also reach the block pins within the lane-to-lane skew
+that the Chixoy-TDEC integration notes give in section 4.3. A larger skew at
+full rate overflows the FIFO of the leading lane, which is a drop (section 7.4).
 
 7.2 Resync
 ----------
@@ -403,7 +439,8 @@ Pairing resumes when both heads carry ``cws``, and they must then also agree on
 ``chan``, or a new resync starts. Every flushed or discarded block counts as a
 drop of its lane. A resync that starts while the port is in step pulses
 ``pstat_resync`` once. A resync that restarts during another, and the one after
-a core reset, are not counted.
+a core reset, are not counted. A resync acts on the read side of the FIFOs
+only, so pairs already taken leave the pipeline as usual.
 
 7.3 Relock
 ----------
@@ -425,9 +462,15 @@ lane or the core is in reset is not a drop.
 -----------------
 
 The pipeline from the pair read to the two-entry skid buffer advances as one.
-When ``map{p}_ready`` is low, the skid buffer fills and the pipeline stalls for
-as many cycles as ``ready`` was low, while the lanes go on writing into the
-FIFOs. Most of the FIFO depth covers the crossing latency, so while both lanes
+It stalls in every cycle that begins with both skid entries full, and every
+other core_clk edge is an advance edge. When ``map{p}_ready`` is low, the skid
+buffer fills and the pipeline stalls for as many cycles as ``ready`` was low,
+while the lanes go on writing into the FIFOs. With both entries full, the beat
+on ``map{p}_*`` and the one behind it hold unchanged, ``map{p}_valid`` stays
+high, and the port issues no context request, write-back or counter event.
+Responses still in flight wait in the port (section 10.2). At the edge at
+which ``ready`` is high again, the beat transfers and the second entry moves up,
+and the pipeline advances at the edge after. Most of the FIFO depth covers the crossing latency, so while both lanes
 deliver a block in every cycle at most one entry is spare, and for some phase
 relations of the lane clocks none. A pause of one cycle can therefore drop
 blocks at full rate, and a pause of two cycles always does. A spare entry is
@@ -463,7 +506,8 @@ and is not saturated.
 
 Each port keeps 10-bit deltas per channel, and a sweep in the top adds them to
 the stored counters, one channel per cycle (section 10.4). An event is in the
-stored counter at most 512 core cycles after its pair has been read. The drop
+stored counter at most 512 core cycles after its pair leaves the pipeline,
+which a mapper pause can delay without bound. The drop
 and resync counters of section 9.4 are 32 bits and saturate at
 2\ :sup:`32` - 1.
 
@@ -517,14 +561,39 @@ Status  Name         Cause
 Status 1 is checked before status 2. A malformed packet is consumed up to its
 last word and answered with the status word alone.
 
+The decoder serves one packet at a time. It takes the data words of a WRITE one
+per cycle as they come, and it takes no word of the next packet until the last
+word of the reply has entered the two-word reply buffer. The request side has a
+two-word input buffer of its own, and ``cfg_in_ready`` falls when it is full.
+Either side may hold its ready low for any time, and no word is lost. The reply
+follows the last word of its request, so a sender that waits for a reply before
+it ends the request stalls the stream.
+
 9.2 Side effects
 ----------------
 
 A request with status 2 has no side effect. A WRITE whose last word comes early
 or late keeps the words that arrived (the first N at most) and answers status
-1, because the decoder writes each word as it arrives. The reply of a WRITE or
-CLEAR is sent only after every write or pending clear of that packet has taken
-effect, and after a settings write has reached every port.
+1, because the decoder writes each word as it arrives.
+
+Each word takes effect on its own, in address order. The edges at which the
+last word of a WRITE or CLEAR takes effect are listed in the following table,
+with ``Q`` the edge at which the status word enters the reply buffer. ``Q`` is the edge at
+which ``cfg_out_valid`` rises with it when the reply buffer is empty, so the
+status word transfers at ``Q + 1`` at the earliest.
+
+=====================================  ================================
+Target                                 Takes effect at
+=====================================  ================================
+global setting, the top's copy         Q - 1
+channel map entry                      Q
+global setting, every port's copy      Q + 1 (section 10.5)
+pending clear of a counter             Q - 1
+drop or resync counter cleared         Q - 1
+=====================================  ================================
+
+Every effect of a WRITE or CLEAR is therefore in place by the edge at which its
+status word can first transfer.
 
 9.3 Counter reads and clears
 ----------------------------
@@ -647,7 +716,7 @@ pcfg_wr_data[31:0]      32     in   core_clk      stored value of the setting
 pstat_drop0[1:0]        2      out  core_clk      lane A blocks dropped, up to 3 per cycle
 pstat_drop1[1:0]        2      out  core_clk      lane B blocks dropped, up to 3 per cycle
 pstat_resync            1      out  core_clk      one pulse per resync
-pstat_lane_up[1:0]      2      out  core_clk      lane out of reset on both sides
+pstat_lane_up[1:0]      2      out  core_clk      lane reset released, as seen in core_clk
 pstat_paired            1      out  core_clk      pairing in step, not resyncing
 scan_clk                1      in                 scan shift clock
 scan_mode               1      in   static        shift mode
@@ -689,7 +758,13 @@ macro ``2p`` (bits 45:0) and macro ``2p+1`` (bits 91:46). Rows 16 to 31 are
 not used.
 
 The port issues no request before ``pcfg_ready`` is high, and issues requests
-and write-backs only in cycles where its pipeline advances.
+and write-backs only at advance edges (section 7.5). The responses of up to four
+requests can arrive during a stall, and the port holds them.
+
+For a read request registered at edge 0, the top must return the data of every
+write-back registered at an edge before edge 0. For a write-back registered at
+edge 0 or later, the data that the top returns is free, because the port
+forwards that write-back itself (section 10.3).
 
 10.3 Context forwarding
 -----------------------
@@ -701,8 +776,9 @@ channel of every response with the write-backs of the five pairs before it and
 uses the newest match. The same channel in every cycle and a new channel in
 every cycle both run at full rate.
 
-A channel map write committed at edge W is seen by every response that the
-spine registers after edge W.
+The channel map entry is not forwarded. Each pair uses the entry that came
+with its own response, and section 11.2 gives which pair first sees a new
+entry.
 
 10.4 Counter sweep
 ------------------
@@ -733,9 +809,11 @@ delta never wraps.
 
 A flush can drop more blocks in one cycle than ``pstat_drop0`` and
 ``pstat_drop1`` can show, so the excess is reported in the following cycles and
-the sum is exact. The top forwards every committed write of a global setting ``g`` on
-``pcfg_wr_*`` in the cycle after it commits, with the stored value (unused bits
-0). Each port keeps its own copy, with the reset values of section 9.5. The
+the sum is exact. The top forwards every committed write of a global setting
+``g`` on ``pcfg_wr_*`` in the cycle after it commits, with the stored value
+(unused bits 0). Each port keeps its own copy, with the reset values of section
+9.5. A write that the top presents on ``pcfg_wr_*`` at edge W is registered by
+the port at W + 1, and the port's copy changes at W + 2. The
 top samples the ``pstat_*`` outputs every cycle, adds ``pstat_drop0`` and
 ``pstat_drop1`` to the drop counters of lanes ``2p`` and ``2p+1``, counts
 ``pstat_resync`` pulses, and shows ``pstat_paired`` and ``pstat_lane_up`` at
@@ -781,7 +859,103 @@ Bits       Field
 [263]      valid
 =========  ===========================
 
-11 Requests that meet
+11 Settings in traffic
+======================
+
+11.1 Pair timeline
+------------------
+
+The channel map entry and the global settings may be written at any time,
+also while the channels that use them carry traffic. Each pair picks up every
+setting at one point of its way through the port and keeps what it picked up
+there. The points are listed in the following table, with R the advance edge at
+which the port registers the pair's context request (edge 0 of section 10.2).
+
+=============================  ============================  ==========================
+Point                          Edge                          Settings picked up
+=============================  ============================  ==========================
+context request                R                             none
+marker match                   first advance edge after R    pattern of every profile
+spine response register        R + 3, stall or not           channel map entry
+update, ``ctx_wr_valid``       fifth advance edge after R    spacing, group length,
+registered                                                   lock_good, lock_bad
+beat into the skid buffer      sixth advance edge after R    none
+=============================  ============================  ==========================
+
+A pair takes the value held in the cycle before the edge named. Both blocks of
+a pair take the same values, and a pair with no beat takes them as well.
+
+11.2 Channel map entry
+----------------------
+
+A WRITE of the entry of port ``p``, channel ``c`` changes the entry at edge C
+(section 9.2, C = Q for the last word of the WRITE). A pair of that channel
+takes the new entry when its request is registered at edge C - 2 or later, and
+every earlier pair takes the old one. The point does not move with a stall,
+because the entry is sampled three edges after the request. The four fields
+(enable, framing, profile and tag) change together.
+
+Every block that is in a lane FIFO or a holding register just before edge
+C - 2, or arrives later, therefore uses the new entry. Every block in the
+pipeline or the skid buffer at that time leaves with the old one.
+
+11.3 Global settings
+--------------------
+
+A write of a global setting changes every port's copy at edge P (section 10.5,
+P = Q + 1 for the last word of the WRITE). A pair takes a new pattern when its
+marker match comes after edge P, and a new spacing, group length, lock_good or
+lock_bad when its update comes after edge P. Without a stall, the first pair to
+take a new pattern is the one requested at edge P, and the first pair to take a
+new spacing, group length or threshold is the one requested at edge P - 4. A
+stall between the request and the point moves the change to an earlier pair.
+
+A block that is still ahead of the setting's point just after edge P therefore
+uses the new value, whether it is in the pipeline, a holding register or a lane
+FIFO. A block past the point, and every beat in the skid buffer, leaves with
+the old value. A profile's spacing and pattern are separate words, so a change of
+both takes effect at two different points of the stream, and the pairs between
+them use one new value with the other old one. Such a pair can miss a marker or
+take a data block for one, which the channel's lock then handles as in section
+6.3.
+
+11.4 Seen from the block pins
+-----------------------------
+
+Requests and updates are partition signals. Seen from the block pins alone,
+the point lies within the bounds listed in the following table. A beat is
+counted from the edge at which ``map{p}_*`` first presents it, and a block from
+the rising edge of its lane clock at the block pin that captures it, compared
+with the core_clk edge at the block pin.
+
+=============================  ========================  =========================
+Setting                        Old for every beat        New for every block
+                               presented at or before    captured after
+=============================  ========================  =========================
+channel map entry              edge C + 3                edge C - 2
+pattern                        edge P + 5                edge P
+spacing, group length,         edge P + 1                edge P
+thresholds
+=============================  ========================  =========================
+
+11.5 Context across a change
+----------------------------
+
+Settings are not part of a channel's context, and no write of the channel map
+or of a profile reinitializes it. A channel whose framing or profile changes
+keeps its lock, run, count and descrambler state. The first non-marker block
+under a new framing is descrambled with the last 58 bits of the other
+framing's stream, so its first 58 descrambled bits can be wrong without error
+blocks. Under a new spacing or pattern, a locked channel goes on checking for
+markers at its old positions and removes the blocks at those positions until
+``lock_bad`` markers in a row are missed, and that lock loss is counted.
+
+To start a channel cleanly under a new framing or profile, write its entry and
+then start a resync of its port, for example with a pulse on one of the port's
+lane resets. A resync relocks all 16 channels of the port (section 7.3). A
+change of ``enable`` or ``tag`` alone needs no resync.
+
+12 Requests that meet
 =====================
 
 The outcome wherever two requests meet on one address or resource is listed in
@@ -790,33 +964,66 @@ the following table.
 =========================================  ===========================================================
 Case                                       Outcome
 =========================================  ===========================================================
-context read of a channel whose earlier    The newest update is used (section 10.3), as if pairs
-updates are still in flight                were processed one at a time.
-macro read and write of one row at the     The read returns the old data, and forwarding hides it.
-same edge
-channel map write against a context        A response registered after the commit has the new entry.
-lookup                                     Pairs in flight before the WRITE's reply leaves may use
-                                           either entry, and the order is free.
-settings write against pairs in flight     The port's copy changes one cycle after the commit. Pairs
-                                           in flight may use either value, and the order is free.
+two configuration requests                 The decoder serves one packet and one target access at a
+                                           time (section 9.1), so they never meet.
+READ of several words                      Each word is read after the one before it has entered the
+                                           reply buffer, so the words are not read at one edge. Only
+                                           the two words of one counter form one value (section 9.3).
+READ after a WRITE or CLEAR of the same    The READ returns the new value (section 9.2).
+address
+READ of a global setting                   The top's copy is returned. It changes two edges before
+                                           the ports' copies.
+WRITE to a counter, drop, resync or        Status 2 and no effect.
+status address
+lane FIFO full                             The block is dropped and counted, and a resync starts
+                                           (section 7.2).
+heads that disagree on cws or chan         A resync starts.
+a reset in traffic                         Sections 2.3 and 2.4.
+``map{p}_ready`` low with both skid        The beats wait unchanged (section 7.5). At full rate the
+entries full                               lanes overflow, and every drop is counted.
+core reset with a beat on ``map{p}_*``     The beat transfers if ``ready`` is high at the first edge
+                                           of the reset, and is lost otherwise.
+channel map write against a context        Section 11.2.
+lookup of the same channel
+settings write against pairs in flight     Section 11.3.
+context read of a channel whose earlier    The newest update is used (section 10.3), as if pairs were
+updates are still in flight                processed one at a time.
+macro read and write of one row at the     The read returns the old data, and the port's forwarding
+same edge                                  hides it.
+initialization sweep against the ports     No port requests a context before ``pcfg_ready`` rises,
+                                           and its first macro read comes after the last sweep write.
 counter read against the sweep             The read takes the macro read port, and the visit waits
-                                           one cycle.
+                                           one cycle. Reads are taken at most every second cycle, so a
+                                           sweep period stays within 256 cycles.
 counter read against a write-back in       The read returns the updated value.
 flight to the same row
-CLEAR against a write-back in flight       The pending bit masks the row until the next visit, which
-                                           writes the deltas alone. Events swept by the write-back
-                                           in flight are cleared.
-CLEAR against a read of the same counter   Packets are served in order. A read after the CLEAR
-                                           returns 0 until the visit, and then the deltas swept
-                                           since.
+CLEAR against the visit of its row         The pending bit is set at edge Q - 1 (section 9.2), and
+                                           only a visit whose add step comes after that edge clears
+                                           it. That visit writes its deltas alone, so a write-back
+                                           already in flight never undoes the clear.
+CLEAR against a read of the same counter   A read after the CLEAR returns 0 until that visit, and
+                                           then the deltas swept since.
 two CLEARs of one counter before its       One clear.
 visit
+CLEAR in traffic                           The stored value and the events that visits had already
+                                           taken from the port are discarded. Events still in the
+                                           port's deltas are kept, and they can be up to one sweep
+                                           period (256 cycles) older than the CLEAR. Every event that
+                                           a port counts after the status word is presented is kept.
+counter event against the visit of its     The event is kept for the next visit (section 10.4).
+channel in the same cycle
+word 1 read without a word-0 read          The high half captured by the last word-0 read of any
+                                           counter is returned, 0 after a core reset.
 CLEAR of a drop or resync counter against  The counter holds that cycle's increment.
 an increment in the same cycle
+CLEAR of a drop counter in traffic         Drops reach the counter three cycles after the port shows
+                                           them, and the excess of a flush over the cycles after, so
+                                           drops from just before the CLEAR can be counted after it.
+saturated drop or resync counter           The counter stays at 2\ :sup:`32` - 1 until a CLEAR.
+status read                                Shows ``lane_up`` and ``paired`` as the port showed them
+                                           about three cycles earlier.
 core reset during the initialization       The sweep restarts after the release.
 sweep
 =========================================  ===========================================================
 
-Because a port's deltas hold up to one sweep period of events, the value
-after a CLEAR in traffic can include events from up to 256 cycles before the
-CLEAR. Exact counts are seen once traffic has stopped for 512 cycles.
+Exact counter values are seen once traffic has stopped for 512 cycles.
