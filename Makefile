@@ -18,7 +18,7 @@ TOP_SDC  ?= constraints/tdec_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl tools/router.tcl
-TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl
+TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl flow/tdec_top/common.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \

@@ -2,8 +2,7 @@
 # cts.tcl : top core_clk tree, aligned with the partitions
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 open_stage $build_dir/stitch.odb {slow fast}
 
@@ -158,9 +157,7 @@ repair_timing -setup -setup_margin $top_setup_margin
 detailed_placement
 
 estimate_parasitics -placement
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $top_hold_margin
-set_dont_use $hold_cells
+repair_top_hold $top_hold_margin $top_partition_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -2,8 +2,7 @@
 # eco.tcl : top shift-mode hold and port buffer ECO
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 # The scenes take the partition and register file views along with the
 # cells, or every path through a partition would go untimed

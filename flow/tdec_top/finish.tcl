@@ -2,8 +2,7 @@
 # finish.tcl : top fill, final database and reports
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1

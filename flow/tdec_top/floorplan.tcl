@@ -2,8 +2,7 @@
 # floorplan.tcl : top outline, partitions, macros, pins and grid
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 read_views
 read_verilog $::env(NETLIST)

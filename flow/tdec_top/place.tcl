@@ -2,8 +2,7 @@
 # place.tcl : top placement of its own cells
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 open_stage $build_dir/scan.odb
 

@@ -2,8 +2,7 @@
 # route.tcl : top global route, repair and detailed route
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1
@@ -38,9 +37,7 @@ report_stage groute_before_repair
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $top_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $top_hold_margin
-set_dont_use $hold_cells
+repair_top_hold $top_hold_margin $top_partition_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 

@@ -2,8 +2,7 @@
 # scan.tcl : top scan flop replacement
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 open_stage $build_dir/floorplan.odb
 

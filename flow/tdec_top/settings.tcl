@@ -49,7 +49,11 @@ set top_setup_margin  10
 # scan_clk's mean arrival, which at FF left them 3 ps short of a 10 ps
 # margin, so the margin is 15 ps.
 set top_hold_margin   15
-set top_routed_hold_margin 10
+
+# Paths into the partitions, and every path on extracted wires, keep 7 ps
+# so that 5 ps survives the sign-off's extraction
+set top_partition_hold_margin 7
+set top_routed_hold_margin    7
 
 # The partitions' east pins already take every second M4 and M6 track at
 # the spine's west side, so the top routes with no further reduction

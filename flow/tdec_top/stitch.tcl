@@ -2,8 +2,7 @@
 # stitch.tcl : top scan chains through its flops and partitions
 # ============================================================================
 
-source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 
 open_stage $build_dir/place.odb
 
