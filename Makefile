@@ -271,7 +271,8 @@ signoff:
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, from the final
 # databases as they stand, so that the hand-off never starts a layout stage.
-# The parasitics are extracted afresh from those databases. Each SDC is the
+# The netlists and parasitics are written afresh from those databases, and
+# the partition's abstract and timing views are its own. Each SDC is the
 # project's, with its mean clock arrivals resolved on the hand-off netlist
 # and parasitics, so that it reads no other file. The hand-off ends by
 # reading each level's views back together in the timer.
@@ -288,10 +289,10 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-read
 
-# Each netlist and GDS is the one written with the database of its name
-PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.v) $(PORT_FINAL:.odb=.gds) $(PORT)/tdec_port.lef \
+# Each GDS is the one streamed from the database of its name
+PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.gds) $(PORT)/tdec_port.lef \
                     $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib $(PORT)/tdec_port_fast.lib
-TOP_VIEWS_FINAL  := $(TOP_FINAL:.odb=.v) $(TOP_FINAL:.odb=.gds)
+TOP_VIEWS_FINAL  := $(TOP_FINAL:.odb=.gds)
 
 # $(call older,FILE,THAN) fails when FILE is older than THAN
 older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
@@ -310,20 +311,18 @@ handoff-views:
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF)/logs
 	cp $(PORT_FINAL:.odb=.gds) $(HANDOFF_PORT)/tdec_port.gds
-	cp $(PORT_FINAL:.odb=.v) $(HANDOFF_PORT)/tdec_port.v
 	cp $(PORT)/tdec_port.lef $(HANDOFF_PORT)/tdec_port.lef
 	cp $(PORT)/tdec_port_slow.lib $(HANDOFF_PORT)/tdec_port_SS.lib
 	cp $(PORT)/tdec_port_typical.lib $(HANDOFF_PORT)/tdec_port_TT.lib
 	cp $(PORT)/tdec_port_fast.lib $(HANDOFF_PORT)/tdec_port_FF.lib
 	cp $(TOP_FINAL:.odb=.gds) $(HANDOFF_TOP)/tdec_top.gds
-	cp $(TOP_FINAL:.odb=.v) $(HANDOFF_TOP)/tdec_top.v
 	cp $(LANE_REPORT) $(HANDOFF)/lanes.rst
 	@LEVEL=tdec_port DATABASE=$(PORT_FINAL) FOLDER=$(HANDOFF_PORT) \
-	$(call timer,scripts/handoff_extract.tcl,$(HANDOFF)/logs/extract_tdec_port.log); \
-	$(call verdict,$(HANDOFF)/logs/extract_tdec_port.log,^\[ERROR )
+	$(call timer,scripts/handoff_layout.tcl,$(HANDOFF)/logs/layout_tdec_port.log); \
+	$(call verdict,$(HANDOFF)/logs/layout_tdec_port.log,^\[ERROR )
 	@LEVEL=tdec_top DATABASE=$(TOP_FINAL) FOLDER=$(HANDOFF_TOP) \
-	$(call timer,scripts/handoff_extract.tcl,$(HANDOFF)/logs/extract_tdec_top.log); \
-	$(call verdict,$(HANDOFF)/logs/extract_tdec_top.log,^\[ERROR )
+	$(call timer,scripts/handoff_layout.tcl,$(HANDOFF)/logs/layout_tdec_top.log); \
+	$(call verdict,$(HANDOFF)/logs/layout_tdec_top.log,^\[ERROR )
 
 # $(call handoff_sdc,LEVEL,MODE,PROJECT_SDC,DATABASE)
 handoff_sdc = LEVEL=$(1) MODE=$(2) SDC=$(3) LAYOUT=$(4) FOLDER=$(HANDOFF)/$(1) PARTITION=$(HANDOFF_PORT) \

@@ -16,13 +16,11 @@ set kit_names {SS slow TT typical FF fast}
 # Messages
 # ----------------------------------------------------------------------------
 
-# Each TT and FF library repeats the cells of the SS one, taps and fill have
-# no timing view, and tie cells and unused outputs have no wire. Bits 91 to
-# 81 of ctx_wr_data are a constant spare field, so the partition's view
-# gives them no arc.
+# Each TT and FF library repeats the cells of the SS one, and tie cells and
+# unused outputs have no wire. Bits 91 to 81 of ctx_wr_data are a constant
+# spare field, so the partition's view gives them no arc.
 set harmless_messages {
     {^\[WARNING STA-9719\]}
-    {^\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER)\S* has no liberty cell}
     {^\[WARNING STA-3366\]}
     {^\[WARNING STA-9716\] .* pin ctx_wr_data\[(8[1-9]|9[01])\] of tdec_port has no timing group}
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_extract.tcl : parasitics and abstract of a final layout
+# handoff_layout.tcl : netlist, parasitics and abstract of a final layout
 # ============================================================================
 
 source [file dirname [info script]]/check_views.tcl
@@ -8,6 +8,20 @@ set level  [setting LEVEL]
 set folder [setting FOLDER]
 
 read_db [input_file DATABASE]
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# Fill, decap and tap cells have no logic and no timing view, so the
+# netlist leaves them out
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $folder/$level.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -33,5 +47,5 @@ if {$level eq "tdec_top"} {
     write_abstract_lef $folder/$level.lef
 }
 
-puts "PASS  $level parasitics written to $folder"
+puts "PASS  $level netlist and parasitics written to $folder"
 exit 0
