@@ -34,9 +34,14 @@ set channel [open $sdc]
 set number 0
 foreach line [split [read $channel] "\n"] {
     incr number
-    if {[regexp {^\s*#} $line] || ![regexp $outside_pattern $line]} continue
-    close $channel
-    give_up "$sdc:$number reaches outside the hand-off folder: [string trim $line]"
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp $outside_pattern $line]} {
+        give_up "$sdc:$number reaches outside the hand-off folder: [string trim $line]"
+    }
+    # A quiet query would hide a name that matches nothing
+    if {[regexp {\s-quiet\M} $line]} {
+        give_up "$sdc:$number queries quietly: [string trim $line]"
+    }
 }
 close $channel
 
