@@ -29,7 +29,7 @@ write_verilog -remove_cells $physical $folder/$level.v
 
 # Without -for_timing an open or a short stops the extraction, which is
 # wanted for a layout that leaves the project
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -exact -ext_model_file $platform/rcx_patterns.rules
 
 # The kit's rules hold one RC model, so every corner gets the same file
 write_spef $folder/${level}_SS.spef
