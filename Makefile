@@ -437,7 +437,7 @@ PARASITICS   ?= extracted
 CORNERS      := SS FF
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: checks check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+.PHONY: checks check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
 
 # $(call parasitics,SIGNED_FOLDER,CORNER)
 parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
@@ -449,7 +449,18 @@ partition_view = $(PORT)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
 # keeps the status of the command before it
 verdict = status=$$?; grep -E '^(PASS|FAIL|note)  |^Error|$(2)' $(1); exit $$status
 
-checks: check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+checks: check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+
+# Outline, utilization, pins, macros, chains and the M7 reserve of both
+# final layouts
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	LEVEL=tdec_port DEF=$(PORT_LAYOUT) FLOORPLAN_REPORT=$(PORT)/reports/floorplan.txt CHAINS=1 FINAL=1 \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_port.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note) |FLOORPLAN' $(CHECKS)/floorplan_port.log; \
+	LEVEL=tdec_top DEF=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef CHAINS=1 FINAL=1 \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL|note) |FLOORPLAN' $(CHECKS)/floorplan_top.log; exit $$status
 
 # Sign-off reads the partition as a timing view, so it cannot see the port
 # buffer behind each abutted lane pin. This check stands in for it.

@@ -43,15 +43,15 @@ set row_height     0.270
 set site_width     0.054
 set utilization    0.54
 
-# The outline is frozen at 143,943 um2, twice as tall as wide. The partition
-# takes the shape that gives that outline, and the expected final area is
-# only reported against it. Beyond the scan flops, which are counted
-# exactly, port buffers and placement repair add about 6% and the clock
-# tree and hold buffers about 5% more.
+# The outline is frozen at 143,943 um2, twice as tall as wide. The core is
+# sized for the final layout. Beyond the scan flops, which are counted
+# exactly, port buffers and placement repair add about 6%, and the clock
+# tree and hold buffers 3.5% more now that each lane's FIFO stands beside its
+# capture column (5% before, when the padding followed longer lane trees).
 set block_area     143943.0
 set block_aspect   2.0
 set repair_growth  0.06
-set tree_growth    0.05
+set tree_growth    0.035
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
 
@@ -66,7 +66,7 @@ set core_margin    0.54
 # Top column
 # ----------------------------------------------------------------------------
 
-# Channel, spine and strip in whole rows and sites, which the partition's
+# Channel, least spine and strip in whole rows and sites, which the partition's
 # outline follows too
 set top_channel     8.100
 set top_spine      24.030

@@ -278,8 +278,14 @@ if {$level eq "tdec_port"} {
     judge utilization/setting [expr {abs($utilization - 0.54) < 1e-6}] "flow setting $utilization"
     judge utilization/plan [expr {abs($planned - 0.54) <= 0.01}] \
         "[format %.1f [expr {100 * $planned}]]% of the core planned for the finished cells"
-    judge utilization/placed [expr {$placed <= 0.55}] \
-        "[format %.1f [expr {100 * $placed}]]% of the core placed, taps included"
+    # Before the tree and repair the placed share can only lie below
+    if {[info exists ::env(FINAL)] && $::env(FINAL)} {
+        judge utilization/placed [expr {abs($placed - 0.54) <= 0.005}] \
+            "[format %.2f [expr {100 * $placed}]]% of the core placed, taps included, within 0.5 of 54%"
+    } else {
+        judge utilization/placed [expr {$placed <= 0.545}] \
+            "[format %.2f [expr {100 * $placed}]]% of the core placed, taps included"
+    }
     judge utilization/core [expr {abs($placed_core - $core_area) <= 1.0}] \
         "placed core [format %.1f $placed_core] um2, floorplan [format %.1f $core_area] um2"
 
@@ -306,8 +312,10 @@ if {$level eq "tdec_port"} {
 
 if {$level eq "tdec_top"} {
     set aspect [expr {$die_height / $die_width}]
-    judge outline/aspect [expr {abs($aspect - 2.0) <= 0.1}] \
+    judge outline/aspect [expr {$aspect >= 1.98 && $aspect <= 2.02}] \
         "[format %.1f $die_width] x [format %.1f $die_height] um, height/width [format %.3f $aspect]"
+    judge outline/area [expr {$die_width * $die_height <= 144000.0}] \
+        "[format %.0f [expr {$die_width * $die_height}]] um2, the frozen outline 143,943 um2"
 
     # Partition column, south to north
     set ports {}

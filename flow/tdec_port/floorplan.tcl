@@ -30,19 +30,23 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {($cell_area + $scan_area) * (1 + $repair_growth) * (1 + $tree_growth)}]
 
-# The frozen outline, twice as tall as wide, is cut into the column of eight
-# partitions with seven channels and the south strip, and the spine. The
-# partition height is rounded down to whole rows, and the width then fills
-# the outline's area.
+# The core holds the expected final area at the planned utilization. Its
+# height comes from the frozen outline, twice as tall as wide, cut into the
+# column of eight partitions with seven channels and the south strip, and
+# rounded down to whole rows. The spine takes the rest of the outline's
+# width, at least the planned spine.
+set core_area      [expr {$final_area / $utilization}]
 set outline_width  [expr {sqrt($block_area / $block_aspect)}]
 set outline_height [expr {$block_aspect * $outline_width}]
 lassign [top_column 0.0] strip
 set height [expr {($outline_height - $strip - 7 * $top_channel) / 8 - 2 * $core_margin}]
 set rows   [expr {int(floor($height / $row_height))}]
+set sites  [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 lassign [top_column [expr {$rows * $row_height + 2 * $core_margin}]] strip pitch outline_height
-set width  [expr {$block_area / $outline_height - $top_spine - 2 * $core_margin}]
-set sites  [expr {int(floor($width / $site_width))}]
-set core_area [expr {$rows * $row_height * $sites * $site_width}]
+set spine  [expr {$block_area / $outline_height - $sites * $site_width - 2 * $core_margin}]
+if {$spine < $top_spine} {
+    error "the partition of [format %.1f $core_area] um2 leaves a spine of [format %.2f $spine] um"
+}
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -180,16 +184,30 @@ foreach lane {0 1} {
             lappend storage $inst
         }
     }
+
+    # The read multiplexers go into the fence with the words that they
+    # select, so that one wire a bit leaves it and not six
+    set outputs [get_pins -of_objects [get_cells [lmap inst $storage { $inst getName }]] -filter "direction == output"]
+    set selects {}
+    set select_area 0.0
+    foreach cell [get_fanout -from $outputs -only_cells -levels 2] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+        lappend selects $inst
+        set master [$inst getMaster]
+        set select_area [expr {$select_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
     set fifo_left  [expr {$core_left + $width}]
-    set fifo_width [expr {[llength $storage] * $flop_area / $fifo_density / ($high - $low)}]
+    set fifo_area  [expr {[llength $storage] * $flop_area + $select_area}]
+    set fifo_width [expr {$fifo_area / $fifo_density / ($high - $low)}]
     set fifo_width [expr {ceil($fifo_width / $site_width) * $site_width}]
     set region [odb::dbRegion_create $block fifo_lane$lane]
     odb::dbBox_create $region \
         [expr {round($fifo_left * $dbu)}] [expr {round($low * $dbu)}] \
         [expr {round(($fifo_left + $fifo_width) * $dbu)}] [expr {round($high * $dbu)}]
     set group [odb::dbGroup_create $region fifo_lane$lane]
-    foreach inst $storage { $group addInst $inst }
-    puts "fifo lane $lane: [llength $storage] flops in a fence [format %.2f $fifo_width] um wide"
+    foreach inst [concat $storage $selects] { $group addInst $inst }
+    puts "fifo lane $lane: [llength $storage] flops and [llength $selects] read cells in a fence [format %.2f $fifo_width] um wide"
 }
 
 # ----------------------------------------------------------------------------

@@ -25,12 +25,9 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# The top derates the partition as a whole
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late  1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late  1.0 -net_delay
-
+# The SDC's OCV stays on, so that the setup and hold arcs at the pins carry
+# it. Without it the arcs left out the partition's OCV, and the top passed
+# mapper paths that flat timing failed.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name tdec_port_$corner -cell_name tdec_port $build_dir/tdec_port_$corner.lib
 

@@ -49,7 +49,8 @@ proc off_m5_tracks {x} {
 # Column of partitions with the south strip below and the spine to the east
 set counter_master [$db findMaster fakeregfile_128x64]
 lassign [top_column $partition_height] partition_bottom partition_pitch die_height
-set die_width [expr {$partition_width + $top_spine}]
+set die_width [expr {floor($block_area / $die_height / $site_width) * $site_width}]
+set spine     [expr {$die_width - $partition_width}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -239,7 +240,7 @@ puts $channel "die_um            [format %.3f $die_width] x [format %.3f $die_he
 puts $channel "aspect            [format %.3f [expr {$die_height / $die_width}]]"
 puts $channel "partition_um      [format %.3f $partition_width] x [format %.3f $partition_height]"
 puts $channel "channel_um        [format %.3f [expr {$partition_pitch - $partition_height}]]"
-puts $channel "spine_um          $top_spine"
+puts $channel "spine_um          [format %.3f $spine]"
 puts $channel "strip_um          [format %.3f $partition_bottom]"
 close $channel
 

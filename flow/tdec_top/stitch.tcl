@@ -87,7 +87,8 @@ for {set port 0} {$port < $ports} {incr port} {
 # takes single flops of the groups below, one about every 100 um of height,
 # so that no hop is longer than that.
 set stone_pitch 100.0
-set spine_x [expr {[[[$block findInst u_port0] getBBox] xMax] / double($dbu) + $top_spine / 2}]
+set partition_east [expr {[[[$block findInst u_port0] getBBox] xMax] / double($dbu)}]
+set spine_x [expr {$partition_east + ([[$block getDieArea] xMax] / double($dbu) - $partition_east) / 2}]
 set stone_names {}
 for {set index 0} {$index < 2 * $ports} {incr index} {
     set stones($index) {}
