@@ -18,10 +18,13 @@ set kit_names {SS slow TT typical FF fast}
 
 # Each TT and FF library repeats the cells of the SS one, and tie cells and
 # unused outputs have no wire. Bits 91 to 81 of ctx_wr_data are a constant
-# spare field, so the partition's view gives them no arc.
+# spare field, so the partition's view gives them no arc. The top's shift
+# mode holds the partitions' functional clock pins low, and their views
+# cannot show the clock muxes behind those pins.
 set harmless_messages {
     {^\[WARNING STA-9719\]}
     {^\[WARNING STA-3366\]}
+    {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: u_port}
     {^\[WARNING STA-9716\] .* pin ctx_wr_data\[(8[1-9]|9[01])\] of tdec_port has no timing group}
 }
 
