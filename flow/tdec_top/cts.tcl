@@ -59,13 +59,13 @@ set_wire_rc -clock -layer M5
 # the top's registers about one register tree late.
 clock_tree_synthesis \
     -clk_nets [list [$clock_net getName]] \
-    -root_buf BUFx24_ASAP7_75t_R \
+    -root_buf $top_clock_root \
     -buf_list $top_clock_buffers \
     -max_skew $top_clock_skew
 
 clock_tree_synthesis \
     -clk_nets [list core_clk] \
-    -root_buf BUFx24_ASAP7_75t_R \
+    -root_buf $top_clock_root \
     -buf_list $top_clock_buffers \
     -max_skew $top_clock_skew
 

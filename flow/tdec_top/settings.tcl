@@ -21,7 +21,7 @@ set reserve_pitch   9.600
 # ----------------------------------------------------------------------------
 
 # M5 straps over each register file, past its west pin column
-set macro_m5_pitch  1.536
+set macro_m5_pitch  0.768
 set macro_m5_offset 1.200
 
 # Top straps on M7 lie between the reserved stripes
@@ -42,7 +42,10 @@ set top_place_density 0.60
 # Skew among the top's own registers, so that the 100 ps across the
 # hierarchy leaves the partition its 50 ps and the partition pins 30 ps
 set top_clock_skew    20
-set top_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# LVT buffers, as inside the partitions, and none weaker than BUFx8: with
+# RVT and BUFx4 in the list the trunk to the partition pins took 340 ps
+set top_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set top_clock_root    BUFx24_ASAP7_75t_L
 set top_setup_margin  10
 
 # Hold is repaired in func alone. Shift times the same input paths against
