@@ -151,7 +151,8 @@
       "+test=errors",
       "+test=markers",
       "+test=config",
-      "+test=counters"
+      "+test=counters",
+      "+test=settings_change"
     ],
     "data": [
       "tests/cases"
