@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : top shift-mode hold and port buffer ECO
+# eco.tcl : top slew, setup, hold and port buffer ECO
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -46,6 +46,17 @@ insert_buffer -net [get_nets -of_objects [get_ports cfg_out_ready]] \
     -buffer_name cfg_out_ready_buffer \
     -net_name cfg_out_ready_buffered \
     -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMax]) / $dbu + 1.0}]]
+
+# ----------------------------------------------------------------------------
+# Slew and setup on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routed repair stops after its rounds with a few top paths some ps short
+# of setup and a few dozen pins past their slew limit, mostly where the top's
+# own register tree spreads by 70 ps
+set eco_setup_margin 5
+repair_design -case_ports
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # ----------------------------------------------------------------------------
 # Hold in both modes

@@ -1,0 +1,55 @@
+# ============================================================================
+# cell_kinds.tcl : placed cells of a layout by kind
+# ============================================================================
+
+# Reads DATABASE and prints the count and area of each kind of placed cell.
+# Fill, macros and partitions are left out, and taps are not counted in the
+# total.
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc kind {inst} {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(FILLER|DECAP)} $cell] || [$master isBlock]} { return {} }
+    if {[string match TAPCELL* $cell]} { return taps }
+    if {[string match HB* $cell]} { return hold }
+    if {[$master isSequential] || [string match ICG* $cell]} { return registers }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "clock tree" }
+    }
+    if {[regexp {^(clkbuf|clkload|clone)} $name]} { return "clock tree" }
+    if {[regexp {^(input|output)[0-9]+$} $name]} { return "port buffers" }
+    if {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|buffer|gain|fanout|repeater)} $name] && [regexp {^(BUF|INV)} $cell]} {
+        return repeaters
+    }
+    return logic
+}
+
+set counts [dict create]
+set areas  [dict create]
+foreach inst [$block getInsts] {
+    set kind [kind $inst]
+    if {$kind eq ""} continue
+    set master [$inst getMaster]
+    dict incr counts $kind
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) + $area}]
+}
+
+set total 0
+set total_area 0.0
+puts [format "%-14s %8s %11s" kind cells area_um2]
+foreach kind {logic registers "port buffers" repeaters hold "clock tree" taps} {
+    set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set area  [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0}]
+    puts [format "%-14s %8d %11.1f" $kind $count $area]
+    if {$kind ne "taps"} {
+        incr total $count
+        set total_area [expr {$total_area + $area}]
+    }
+}
+puts [format "%-14s %8d %11.1f" "placed, no taps or fill" $total $total_area]
