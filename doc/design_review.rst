@@ -12,7 +12,9 @@ Chixoy-TDEC design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. Findings DR-1 to DR-17 come from that
 review. Cases R2-1 to R2-5 came up in later work that changed the
-architecture, and were reviewed in the same way. Testbench runs are named as
+architecture, and were reviewed in the same way. Cases R3-1 to R3-7 came up
+in the closure work, from simulations of the frozen RTL against the interface
+document, from the surviving mutants and from flat timing. Testbench runs are named as
 the testbench names them, and flow checks by their script.
 
 The findings are listed in the following table.
@@ -104,4 +106,35 @@ R2-5    With the context pins on the north edge, port   serious   The pins sit o
         7's face the outline with no channel, and the             the spine. Port 0 faces the south strip and
         partition is hardened once, so no copy can                ports 1 to 7 face the channels.
         differ.
+R3-1    A lane clock stopped while rst_n pulses leaves  serious   None in the frozen RTL. The interface requires  none (forbidden input)
+        the FIFO's write pointer unreset, so the port             every lane clock to run from the assertion to
+        re-emits six pairs that it had already                    the release of each reset (interface, section
+        delivered, out of order and with no drop                  2.2), and the integration notes repeat it.
+        counted.
+R3-2    A settings write in traffic met pairs in        minor     The interface states the edge at which each     settings_change
+        flight with no stated rule, so no outcome                 field takes effect for a pair (section 11).
+        could be checked.
+R3-3    A framing or profile change keeps the           minor     None in the frozen RTL. The interface asks for  none
+        channel's lock and descrambler state, so the              a resync of the port after such a change
+        first 58 bits under the new framing can be                (section 11.5).
+        wrong with no error block.
+R3-4    A shorter marker spacing written to a locked    minor     None in the frozen RTL. The interface states    none
+        channel whose count already exceeds it lets               the outcome (section 11.5), and a resync
+        the count run to 2^18, passing markers as data            restarts the channel cleanly.
+        until then.
+R3-5    The partition's views carried no OCV, and the   serious   Views written with the partition's OCV, and     flat timing
+        top padded hold at map_ready to 15 ps, so flat            hold into the partitions repaired only to 7 ps
+        timing failed setup by 33.7 ps where each                 at the top.
+        level passed alone.
+R3-6    Each lane FIFO spread 90 um east of its         minor     The FIFO storage and its read multiplexers      per-lane report, floorplan
+        capture column, so the lane trees reached 190             stand in a fence behind the capture column.     check
+        ps, the hold padding took 184 um2, and the
+        partition missed 54%.
+R3-7    Three mutants survive: a status clear compare   minor     Each needs an input that the interface forbids  mutants
+        for lane 13 that only index 29 reaches, a                 or that no port can produce. The decoder
+        lock-loss delta bit that needs 256 losses                 strobes status clears only for 0x200 to 0x217,
+        between sweep visits, and one extra Gray drop             a port counts at most one loss a cycle and
+        step on lane 5 that shows only when a lane                sweep visits come at most 138 cycles apart,
+        clock stops through a reset.                              and the drop step needs the stopped clock of
+                                                                  R3-1. Listed as survivors.
 ======  ==============================================  ========  ==============================================  ==========================

@@ -946,9 +946,13 @@ or of a profile reinitializes it. A channel whose framing or profile changes
 keeps its lock, run, count and descrambler state. The first non-marker block
 under a new framing is descrambled with the last 58 bits of the other
 framing's stream, so its first 58 descrambled bits can be wrong without error
-blocks. Under a new spacing or pattern, a locked channel goes on checking for
-markers at its old positions and removes the blocks at those positions until
+blocks. Under a new pattern, a locked channel goes on checking for markers at
+its old positions and removes the blocks at those positions until
 ``lock_bad`` markers in a row are missed, and that lock loss is counted.
+Under a new spacing the channel keeps its block count and wraps it at the
+new spacing. Where the count already stands at or above a shorter new
+spacing, it runs on to 2^18 before the next marker check, so a locked channel
+can pass markers as data for up to 2^18 of its blocks.
 
 To start a channel cleanly under a new framing or profile, write its entry and
 then start a resync of its port, for example with a pulse on one of the port's
