@@ -44,6 +44,19 @@ foreach corner {TT FF} {
 # The partition's abstract comes from its own views step. The top's shapes
 # are kept, not whole layers, so that the free M7 stripes stay open.
 if {$level eq "tdec_top"} {
+    # The floorplan reserves the stripes by routing obstructions, which the
+    # abstract would pass on as blocked metal. They are dropped here, in this
+    # session only, so that the chip sees the stripes free.
+    set block [ord::get_db_block]
+    set reserve [[ord::get_db_tech] findLayer M7]
+    set dropped 0
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] ne $reserve} continue
+        odb::dbObstruction_destroy $obstruction
+        incr dropped
+    }
+    if {!$dropped} { give_up "the top has no M7 reserve obstruction" }
+    puts "note  $dropped M7 reserve stripes left open in the abstract"
     write_abstract_lef $folder/$level.lef
 }
 
