@@ -37,6 +37,8 @@ SLVT share of the cells of each level               at most 25%                 
 shift through every scan chain                      no wrong bit                check-scan
 control outputs after reset                         never unknown               check-reset
 each abutted lane pin meets one partition buffer    no other load               check-lane-buffers
+partition utilization of the final layout           54%, within 0.5 point       check-floorplan
+block height over width, block area                 1.98 to 2.02, 144,000 um2   check-floorplan
 ==================================================  ==========================  ===========
 
 Each target runs the scripts in the following table, and ``make -k checks``
@@ -53,6 +55,8 @@ check-scan   ``scripts/scan_chains.py``, ``tests/scan_shift_tb.sv``
 check-reset  ``tests/reset_x_tb.sv``
 check-lane-  ``scripts/check_lane_buffers.py``, which stands in for the sign-off port-buffer
 buffers      item that cannot see through the partition's view
+check-       ``scripts/check_floorplan.tcl`` on both final layouts, with the pins, macros,
+floorplan    chains, channels and M7 reserve that CI checks after global placement
 ===========  ===========================================================================
 
 3 Inputs
@@ -103,6 +107,11 @@ follows:
 * skew = partition skew
 
 The pins abut, so the top's wires are about 0 ps.
+
+The report is written to ``build/checks/lanes/report.rst``. It names the
+commit, each input file with its checksum, and the run in the run table that
+``LANE_RUN`` gives, and a copy of it from the release run is kept in
+``runs/``.
 
 5 Flat timing
 =============

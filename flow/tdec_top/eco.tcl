@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : top slew, setup, hold and port buffer ECO
+# eco.tcl : top setup, hold and port buffer ECO
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -48,15 +48,14 @@ insert_buffer -net [get_nets -of_objects [get_ports cfg_out_ready]] \
     -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMax]) / $dbu + 1.0}]]
 
 # ----------------------------------------------------------------------------
-# Slew and setup on extracted wires
+# Setup on extracted wires
 # ----------------------------------------------------------------------------
 
-# The routed repair stops after its rounds with a few top paths some ps short
-# of setup and a few dozen pins past their slew limit, mostly where the top's
-# own register tree spreads by 70 ps
+# Setup is mended by sizing and swapping alone. New buffers would be
+# legalized far from their drivers in the 81% full top, which took setup
+# from -6.1 to -117.7 ps on the status read paths.
 set eco_setup_margin 5
-repair_design -case_ports
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap}
 
 # ----------------------------------------------------------------------------
 # Hold in both modes
@@ -70,16 +69,73 @@ repair_timing -hold -hold_margin $top_routed_hold_margin
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
+# Slew on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routed repair leaves a few pins past their slew limit behind long
+# wires. Their drivers are sized up two steps within their family, in LVT,
+# since buffers added here would be legalized far from their drivers.
+proc larger_master {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_[RL]$} $master -> family drive suffix]} { return {} }
+    set larger {}
+    foreach cell [get_lib_cells -quiet "*/${family}x*_ASAP7_75t_L"] {
+        set name [get_name $cell]
+        if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_L\$" $name -> size] && $size > $drive} {
+            lappend larger [list $size $name]
+        }
+    }
+    set larger [lsort -integer -index 0 -unique $larger]
+    if {![llength $larger]} { return {} }
+    lindex $larger [expr {min(1, [llength $larger] - 1)}] 1
+}
+
+set resized {}
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene $scene }
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} continue
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {$name in $resized} continue
+        set target [larger_master [get_property $cell ref_name]]
+        if {$target eq ""} continue
+        replace_cell $cell $target
+        lappend resized $name
+    }
+}
+puts "eco: [llength $resized] drivers sized up for slew"
+
+# ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
 
+# Cells near a new or resized one may shift to make room, so that none of
+# these is pushed far from its net. The wires of any cell that moved go too.
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    }
+}
+set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set areas {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach area $areas {
+        lassign $area left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { set near 1; break }
+    }
+    if {!$near} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -87,20 +143,23 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set moved 0
-foreach inst $locked {
-    if {[$inst getLocation] ne [dict get $locations [$inst getName]]} { incr moved }
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst ni $changed && [dict exists $locations $name] && [$inst getLocation] ne [dict get $locations $name]} {
+        lappend moved $inst
+    }
 }
-puts "eco: [llength $changed] new or resized cells, $moved others moved"
+puts "eco: [llength $changed] new or resized cells, [llength $moved] others moved"
 
 # ----------------------------------------------------------------------------
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# The wires of every net on a new or resized cell go, so that the router
-# joins their pins afresh from the new guides
+# The wires of every net on a new, resized or moved cell go, so that the
+# router joins their pins afresh from the new guides
 set touched {}
-foreach inst $changed {
+foreach inst [concat $changed $moved] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -154,7 +213,7 @@ report_scenes eco
 
 set channel [open $report_dir/eco_routing.txt w]
 puts $channel "cells        [llength $changed]"
-puts $channel "moved        $moved"
+puts $channel "moved        [llength $moved]"
 puts $channel "rerouted     [dict size $touched]"
 puts $channel "markers      $markers"
 puts $channel "antennas     [check_antennas -report_file $report_dir/eco_antennas.rpt]"

@@ -73,9 +73,12 @@ if {$markers > 0} {
 # ----------------------------------------------------------------------------
 
 # The extracted top tree comes out some 20 ps earlier against the partitions
-# than the global routes foretold, which fails hold at the map_ready pins
+# than the global routes foretold, which fails hold at the map_ready pins.
+# Slew and load are mended here too, within the rounds that the router can
+# undo: repaired after routing in the ECO, their buffers were legalized far
+# from their drivers in the 81% full top, and setup fell to -117.7 ps.
 unset_dont_use $hold_cells
-routed_repair $top_routed_hold_margin M7 $top_route_time_limit
+routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 6
 set_dont_use $hold_cells
 set markers [route_markers]
 
