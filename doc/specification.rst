@@ -270,56 +270,63 @@ one clock is written.
 The eight partitions form one column against the west edge, port 0 at the
 south, with a channel of width ``c`` between neighbours. The spine of width
 ``s`` runs north-south between the column and the east edge, and the south
-strip of height ``t`` lies below the column. With partition height ``h`` and
-width ``w``, the outline is ``8h + 7c + t`` tall and ``w + s`` wide, and the
-specification asks for it to be twice as tall as wide::
+strip of height ``t`` lies below the column. The block's outline was frozen
+with the RTL (section 16) at 143,943 um2 and must be twice as tall as wide
+(1.98 to 2.02). With partition height ``h`` and width ``w``, the outline is
+``8h + 7c + t`` tall and ``w + s`` wide::
 
-   h w = A
-   8h + 7c + t = 2 (w + s)
-   4h^2 + ((7c + t)/2 - s) h - A = 0
+   H = 8h + 7c + t,   W = sqrt(143,943 / 2),   H = 2 W
+   w h = A = final cell area / 0.54
+   s = 143,943 / H - w
 
-``A`` is the partition's cell area over the utilization of 0.54, and ``h`` is
-rounded to whole rows of 0.27 um. The fixed sizes are the following:
+The partition height follows from the outline alone, rounded down to whole
+rows of 0.27 um. The partition's core holds its expected final cell area at
+54% utilization, and the spine takes the rest of the outline's width, which
+must be at least the planned 24.03 um. The fixed sizes are the following:
 
-* ``c`` = 8.1 um (30 rows). At the spine each channel carries the 296
-  context, sweep, settings and status wires of the partition above it, and the
-  clock, reset and scan wires of its middle, about 306 in all. M2, M4 and M6
-  give 64 horizontal tracks per um, so 8.1 um is used to 60%. The specification
+* ``c`` = 8.1 um (30 rows), 8.28 um once each partition stands on the pin
+  grid below. At the spine each channel carries the 296 context, sweep,
+  settings and status wires of the partition above it, and the clock, reset
+  and scan wires of its middle, about 306 in all. M2, M4 and M6 give 64
+  horizontal tracks per um, so 8.1 um is used to 60%. The specification
   allows up to 12 um.
-* ``s`` = 24.03 um. It holds two 32x46 macros side by side for each port
-  (6.08 um wide each, 2 um halos and a 4.05 um gap) and a 5 um column of spine
-  registers and channel map next to the partition.
-* ``t`` = 38.8 um in the layout. The plan turned the four 128x64 macros so
-  that their 33.6 um side ran east-west, in a strip of 24.03 um. Turned on its
-  side a macro leaves its 0.024 um M4 pin squares across the M4 tracks, and
-  the router reached none of its pins in any turned orientation, so the
-  macros stand upright as the kit draws them, in one row with halos of 2 um,
-  with the configuration and sweep logic beside and above them.
+* ``s`` at least 24.03 um. It holds two 32x46 macros side by side for each
+  port (6.08 um wide each, 2 um halos and a 4.05 um gap) and a 5 um column of
+  spine registers and channel map next to the partition.
+* ``t`` = 38.784 um, an upright 128x64 macro (33.6 um) with its halos and the
+  1.08 um margin, rounded up to the pin grid. Turned on its side a macro
+  leaves its 0.024 um M4 pin squares across the M4 tracks, and the router
+  reached none of its pins in any turned orientation, so the macros stand
+  upright as the kit draws them, in one row with halos of 2 um, with the
+  configuration and sweep logic beside and above them.
 
-Each partition also has a 0.54 um ring between its core and its edge, so its
-outline is 1.08 um larger in each direction than ``h`` and ``w``. The floorplan
-script solves the equation with c = 8 um and s = t = 24 um and then snaps every
-size to whole rows and sites. The sizes at the plan's estimate and at the cell
-area of the first synthesis are listed in the following table.
+A partition's M4 and M6 pins lie on its own tracks, and the top's router
+reaches them only where they also lie on the top's, so the strip and every
+partition pitch are rounded up to 0.192 um, a multiple of both pitches. Each
+partition also has a 0.54 um ring between its core and its edge, so its
+outline is 1.08 um larger in each direction than its core.
 
-==============================  ====================  ====================
-Quantity                        Estimate              First synthesis
-==============================  ====================  ====================
-partition cell area             3,600 um2             5,265 um2
-A = cell area / 0.54            6,667 um2             9,750 um2
-h                               144 rows, 38.88 um    176 rows, 47.52 um
-w                               171.50 um             205.20 um
-partition outline               172.58 by 39.96 um    206.28 by 48.60 um
-top outline                     196.61 by 400.41 um   230.31 by 469.53 um
-height over width               2.04                  2.04
-==============================  ====================  ====================
+The expected final area is the synthesized cell area with every register
+counted as its scan flop, grown 6% for port buffers and repair and 3.5% for
+the clock trees and hold cells. The second figure was 5% while the lane trees
+spread over the whole FIFO (section 9.2). The sizes at the frozen RTL are
+listed in the following table, from the floorplan of run P4.
 
-The margin ring and the row rounding leave the aspect within 2% of 2. The
-floorplan script recomputes every size from the synthesized cell area, so the
-figures follow the netlist. At the frozen RTL, with the partition sized for
-the area after repair and the tree and the strip grown to hold the upright
-macros, the block is 262.6 by 548.1 um, 2.09 times as tall as wide
-(section 16).
+==============================  ======================
+Quantity                        Frozen RTL, run P4
+==============================  ======================
+cell area, synthesis            5,569 um2
+scan flops, extra area          809 um2
+expected final area             6,997 um2
+partition core (A)              12,959 um2
+h, partition core               200 rows, 54.00 um
+w, partition core               239.98 um
+partition outline               241.056 by 55.080 um
+spine                           26.784 um
+top outline                     267.840 by 537.384 um
+height over width               2.006
+outline area                    143,933 um2
+==============================  ======================
 
 8.2 Macros and pins
 -------------------
@@ -339,8 +346,8 @@ stays free across the whole outline for the chip's line-side buses, as
 routing blockages of 3.2 um width every 9.6 um, the first at the west edge.
 Each stripe covers 50 of every 150 M7 tracks (0.064 um pitch). The share is
 exactly one third where the width is a multiple of 9.6 um and otherwise
-depends on the last stripe, so it is measured at the final width. At 230.31 um
-there are 24 stripes, 76.8 um or 33.3% of the width, just above a third. The
+depends on the last stripe, so it is measured at the final width. At 267.84 um
+there are 28 stripes, 89.6 um or 33.5% of the width, just above a third. The
 top's straps and signals both keep out of the stripes.
 
 9 Clock trees
@@ -385,11 +392,22 @@ arrival, because the port budgets count from it.
 --------------
 
 Each lane tree is built from its partition pin, which sits at the middle of
-that lane's half of the west edge. The 264 capture flops form the first
-balanced level, in a column beside the lane's pins, and the FIFO storage lies
-behind them. The plan is 150 ps insertion and 40 ps skew across the capture
-flops at SS, against limits of 350 ps and 80 ps. The insertion falls to about
-85 ps at FF.
+that lane's half of the west edge, and the root mux is driven straight from
+the pin. The 264 capture flops stand in a column beside the lane's pins, and
+the lane's FIFO storage with its 6:1 read multiplexers in a fence right
+behind the column, so that the tree's 1,872 sinks lie within the west 70 um
+of the partition. The plan is 150 ps insertion and 40 ps skew across the
+capture flops at SS, against limits of 350 ps and 80 ps. The insertion falls
+to about 85 ps at FF.
+
+Without the fence the placer spread each FIFO over 90 um toward its readers,
+and the trees reached 167 and 190 ps at SS (100 and 115 ps at FF). The hold
+padding follows the FF insertion, so it took 1,911 delay cells (184 um2) on
+the lane inputs. With the fence and the root buffer gone the trees reach
+about 145 ps at SS and 83 ps at FF, and the padding is about 1,020 cells
+(86 um2) in run P4. A fence around the storage alone left six wires a bit
+crossing its edge to the multiplexers, which global routing could not
+carry.
 
 Hold on the lane inputs is fixed with delay cells on the data path inside the
 partition. With insertion ``L``, 5% OCV, the window of 0 to 350 ps and the
@@ -412,11 +430,20 @@ insertion and skew of every lane at SS and FF.
 The partition grid has M1 and M2 rails on every row and M5 and M6 straps on a
 5.4 um pitch, with its supply pins on M6. The top adds M7 straps outside the
 reserved stripes, connected to the partitions' M6 and to the M5 and M6 straps
-of the spine and the strip. The static IR-drop limit of 3% is shared as 2%
-inside a partition and 1% in the top, because the two drops add along the path
-from the top's pins to a partition's cells. The SRAMs are taken at 2 mW for a
-32x46 and 4 mW for a 128x64 macro at full rate, 48 mW in all, and the cells at
-the activity of the workload run.
+of the spine and the strip. Each register file has M4 supply rails across
+its full width. The top's M5 straps stop at a macro's halo, so every macro
+gets M5 straps of its own on a 0.768 um pitch over its full height, clear of
+its west pin column, joined to each M4 rail and to the M6 straps above.
+Before that, the lower 32x46 macro of every port met the grid at one node and
+dropped 5.48%.
+
+The static IR-drop limit of 3% is shared as 1% inside a partition and 2% in
+the top, because the two drops add along the path from the top's M7 straps
+to a partition's cells, and the top's grid feeds eight partitions and 20
+macros along 537 um under the M7 reserve. The sum is the block's 3%, counted
+from its M7 straps. The SRAMs are taken at 2 mW for a 32x46 and 4 mW for a
+128x64 macro at full rate, 48 mW in all, and the cells at the activity of the
+workload run.
 
 11 Scan
 =======
@@ -477,6 +504,40 @@ control), with a 6:1 read multiplexer of 264 bits per lane. At this depth
 synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
 the estimate of 25,000 cells is corrected to about 33,000.
 
+The placed cells of both levels are listed by kind in the following table,
+from partition run P4 and the top's run R19 after its ECO (``scripts/cell_kinds.tcl``).
+Taps and fill are left out of the totals.
+
+==================  ==================  ==================
+Kind                tdec_port (P4)      tdec_top own (R19)
+==================  ==================  ==================
+logic               21,934              18,319
+registers           11,123              6,300
+port buffers        1,342               3,078
+repeaters           2,694               10,603
+hold cells          1,950               11,815
+clock tree          335                 308
+total placed        39,378              50,423
+==================  ==================  ==================
+
+The block holds 8 x 39,378 + 50,423 = 365,447 placed cells, against the
+statement's estimate of about 215,000 (eight partitions of 25,000 and 15,000
+in the top). The planned size is corrected to about 39,000 placed cells a
+partition and 50,000 in the top, for these reasons:
+
+* FIFO depth 6, which the reuse time above sets, and the second holding word
+  of each lane, which bring the lane front end to about 4,800 flops and a
+  6:1 multiplexer of 264 bits a lane,
+* scan flops for every register, and port buffers on every partition pin,
+* repair and repeaters on the spine, where context, sweep and status wires
+  run up to 500 um, and the output buffers of the 4,304 mapper output pins,
+* hold cells, about 1,950 in a partition (half of them on the lane inputs,
+  section 9.2) and about 11,800 in the top, on the register files' inputs
+  and on top paths whose clock spreads by about 70 ps.
+
+The top's placed count is a figure of the layout and no limit; the locked
+limits bound the synthesized counts only.
+
 The same count sets the mapper pause that the FIFOs absorb. At full rate the
 lanes bring a block in every cycle, so a stalled cycle uses one spare entry,
 which is regained only in a lane cycle without a block. A pause of one cycle
@@ -498,13 +559,14 @@ tdec_port cell area       about 3,600 um2                        5,569 um2
 tdec_top own cells        about 15,000, at most 30,000           22,810
 tdec_top own registers                                           6,284
 SLVT share                at most 25%                            0% (LVT and RVT)
-partition die             section 8.1                            238.6 x 56.4 um
-top die                   section 8.1                            262.6 x 548.1 um
+partition die             section 8.1                            241.1 x 55.1 um
+top die                   section 8.1                            267.8 x 537.4 um
 ========================  =====================================  ===================
 
-The partition outline is set from the synthesized area, grown by the scan flops,
-port buffers and repair and by the clock tree and hold buffers, at 54%. The
-top outline follows from it, 2.09 times as tall as wide.
+The partition core is set from the synthesized area, grown by the scan flops,
+port buffers and repair and by the clock tree and hold buffers, at 54%. Its
+height follows from the frozen outline at 2:1, and the spine takes the rest of
+the outline's width, so the block is 2.006 times as tall as wide.
 
 14 Measurements
 ===============
@@ -557,14 +619,16 @@ and uncertainty, must come within 5% of the period before the flow goes on.
 =============
 
 The RTL is frozen at commit 12dea8a, in which the map output entry's keep and
-tag field gained its reset. The outline that 54% partition utilization gives
-at this RTL is listed in the following table.
+tag field gained its reset. The outline frozen with it is 262.602 by 548.142
+um, 143,943 um2, and the locked limits hold the block to 144,000 um2 and to a
+height over width of 1.98 to 2.02. The frozen area is kept, and the outline
+now has the shape of section 8.1, as listed in the following table.
 
 =====================  ======================  ==========================
 Level                  Die (um)                Area (um2)
 =====================  ======================  ==========================
-tdec_port              238.572 x 56.430        13,462
-tdec_top (the block)   262.602 x 548.142       143,943
+tdec_port              241.056 x 55.080        13,277
+tdec_top (the block)   267.840 x 537.384       143,933
 =====================  ======================  ==========================
 
 The block's die area is therefore about 0.144 mm2. A later change of the RTL

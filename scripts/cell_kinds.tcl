@@ -15,16 +15,23 @@ proc kind {inst} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^(FILLER|DECAP)} $cell] || [$master isBlock]} { return {} }
     if {[string match TAPCELL* $cell]} { return taps }
-    if {[string match HB* $cell]} { return hold }
+    if {[string match HB* $cell] && [string match hold* $name]} { return hold }
     if {[$master isSequential] || [string match ICG* $cell]} { return registers }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "clock tree" }
     }
     if {[regexp {^(clkbuf|clkload|clone)} $name]} { return "clock tree" }
-    if {[regexp {^(input|output)[0-9]+$} $name]} { return "port buffers" }
-    if {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|buffer|gain|fanout|repeater)} $name] && [regexp {^(BUF|INV)} $cell]} {
-        return repeaters
+    # A buffer or delay cell on a port's net is that port's buffer, whatever
+    # repair later made of it
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} { return "port buffers" }
+        }
+        if {[string match HB* $cell] || [regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|buffer|gain|fanout|repeater)} $name]} {
+            return repeaters
+        }
     }
     return logic
 }
