@@ -21,6 +21,7 @@ P0   place    +58.9      0    n/a      n/a      n/a         0         n/a  6,488
 P1   final    +26.0      0    +33.4    +12.3    -69.7       160       0    7,354 um2   sign-off slack fails in shift
 P2   final    +20.6      0    +27.9    +6.2     +5.3        1         0    7,311 um2   slack and electrical pass
 P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246 um2   whole sign-off, 25 pass, 2 fail
+P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
 2 Top tdec_top
@@ -43,6 +44,9 @@ R13  final, GDS                  -0.2       -0.3     +9.5     0         0      4
 R15  final, GDS                  +15.1      0        +12.5    0         0      47,288  repair on extracted wires after detailed route
 R16  final, GDS, whole sign-off  +21.2      0        +15.2    0         0      46,704  hold cell after each scan_in port buffer
 ECO  ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  25 pass, ir (5.48%) and record fail, 3 open
+R17  tree, new outline           -0.0       0        +15.0    n/a       n/a    41,446  trunk 366 ps to the partition pins
+R18  final, GDS, three ECOs      +1.2       0        +13.1    0         0      49,255  LVT tree, macro straps; ECO buffers -117.7 ps
+R19  ECO on final, GDS           +10.1      0        +14.8    0         0      49,412  six routed rounds, no slew miss
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The records of the runs that decided something are in this folder, and the

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. top_clock_grid_and_eco.rst : top runs R17 to R19, tree, grid and ECO
+.. ============================================================================
+
+=====================================
+Top: clock tree, power grid and ECO
+=====================================
+
+1 Cause
+=======
+
+The whole sign-off of R16 with its ECO failed the static drop, and flat
+timing failed the core_clk insertion and setup on the mapper's ready::
+
+    fail drop/VDD: 5.4814 % (at most 1), 38.4 mV at g_spine[6].u_spine.u_ram_lo.u_macro
+    FAIL  core_clk insertion SS        634.4 ps, limit 595 ps
+    FAIL  flat setup SS                WNS -33.7 ps, TNS -1096.1 ps
+
+The register files' supply pins are M4 rails across the macro. The top's
+M5 straps stop at each macro's halo, so the lower macro of every port met
+the grid at one node. R17, the first top on the new outline, broke the
+insertion down at the tree stage (SS, the flow's estimate)::
+
+    partition pins                 362.9     365.8     370.3
+    partition registers            562.7     565.7     570.1
+    top registers                  499.7     541.7     590.4
+    partition insertion            199.9
+
+The partition's own tree (200 ps) was under its plan of 250 ps. The trunk
+to the partition pins took 366 ps against 250 ps, in seven levels of RVT
+buffers down to BUFx4 at 45 to 65 ps each, and was held that long by the
+top's register tree, which the trunk balances against.
+
+2 Fix
+=====
+
+R18 builds the top's tree from LVT buffers of BUFx8 and up, and gives every
+register file M5 straps of its own at a 0.768 um pitch over its full
+height, joined to each M4 rail and to the M6 straps. A drop estimate at the
+tree stage (40 mW a partition, 2 and 4 mW a register file, the M7 straps as
+sources) gave 3.87% on R16's grid, 1.14% with the straps at 1.536 um and
+0.82% at 0.768 um.
+
+Hold into the partitions is repaired only to 7 ps, since their views now
+carry the partition's OCV, and the top's own paths to 15 ps. The routed
+repair left 5 pins past their slew limit after three rounds. Mended in the
+ECO by new buffers, those buffers were legalized far from their drivers in
+the 81% full spine, and setup fell to -117.7 ps on the status read paths.
+R19 gives the routed repair six rounds with slew and load included, and the
+ECO mends setup by sizing and swapping alone.
+
+3 Result
+========
+
+The figures are listed in the following table, from the flow's own reports
+(tree stage at the placement estimate, the rest on extracted wires) and from
+flat timing with the router's extraction of both final layouts.
+
+=========================================  ===========  ===========  ===========
+Figure                                     R17, tree    R18, tree    R19, ECO
+=========================================  ===========  ===========  ===========
+partition pins, SS mean (ps)               365.8        269.3        229.5
+partition registers, SS mean (ps)          565.7        469.1        429.4
+skew across the hierarchy, SS (ps)         90.6         82.1         71.2
+setup WNS, func SS (ps)                    -0.0         +44.0        +10.1
+hold WNS, FF (ps)                          +15.0        +15.0        +14.8
+pins past a slew limit                     n/a          n/a          0
+router markers                             n/a          n/a          0
+flat core_clk insertion, SS (ps)           n/a          n/a          476.1
+flat core_clk skew, SS / FF (ps)           n/a          n/a          68.9 / 47.6
+flat setup WNS, SS (ps)                    n/a          n/a          +4.9
+flat hold WNS, SS / FF (ps)                n/a          n/a          +33.4 / +10.3
+=========================================  ===========  ===========  ===========
+
+The mapper paths are compared across the levels in the following table, at
+SS on R19 and P4 with the router's extraction.
+
+====================================  ==================  ============  ============
+Path                                  partition, budget   top, views    flat
+====================================  ==================  ============  ============
+map_ready into the skid buffer        +92.8 ps (460 ps)   +56.8 ps      +52.1 ps
+skid buffer to map_data               +193.0 ps (460 ps)  +18.3 ps      +30.0 ps
+====================================  ==================  ============  ============
+
+On the output side the top is harder than flat. On map_ready the top passes
+4.7 ps more than flat, and that difference is not explained yet, so the top's
+view of these paths is not shown to be at least as hard as flat timing. The
+partition's budget of 460 ps assumes 40 ps between the block pin and the
+partition pin and a top whose registers stand at the partitions' mean. In
+R19 the top's port buffer and wire take 63 ps, and the top's reference
+register is clocked about 20 ps after the partitions' mean, so a map_ready
+edge reaches the partition about 44 ps later than its budget. The
+partition's own 92.8 ps covers that, but neither level checks the split
+alone. Flat timing, in ``make checks``, is the check that holds both.
