@@ -33,19 +33,52 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Port buffer on cfg_out_ready
+# Port buffers
 # ----------------------------------------------------------------------------
 
-# Placement repair took out the buffer that this input had, so the port
-# drove its one gate directly
-set port [$block findBTerm cfg_out_ready]
-set pin  [$port getBBox]
-set dbu  [$block getDbUnitsPerMicron]
-insert_buffer -net [get_nets -of_objects [get_ports cfg_out_ready]] \
-    -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name cfg_out_ready_buffer \
-    -net_name cfg_out_ready_buffered \
-    -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMax]) / $dbu + 1.0}]]
+# Placement repair can take out the buffer that a port had, so that the port
+# meets its gate or register directly (cfg_out_ready in R16, cfg_out_valid
+# in R18). Every port off the abutted lane pins gets one back.
+set dbu [$block getDbUnitsPerMicron]
+set partition_names [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "tdec_port" ? [$inst getName] : [continue]} }]
+set buffered 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength [lmap iterm $iterms { expr {[[$iterm getInst] getName] in $partition_names ? 1 : [continue]} }]]} continue
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set pin [$port getBBox]
+    set name [$port getName]
+    regsub -all {[][]} $name _ base
+    insert_buffer -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name ${base}_port_buffer \
+        -net_name ${base}_port_net \
+        -location [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {double([$pin yMax]) / $dbu + 1.0}]]
+    incr buffered
+}
+puts "eco: $buffered port buffers put back"
+
+# ----------------------------------------------------------------------------
+# Select inverters beside their muxes
+# ----------------------------------------------------------------------------
+
+# The clock and reset muxes are built from kit cells that repair leaves
+# alone. The placer set a reset bypass inverter 80 um from its mux, and its
+# INVx2 drove that wire with 451 ps of slew at sign-off.
+set relocated {}
+foreach inst [$block getInsts] {
+    if {![regexp {\.u_(bypass|select)_inv$} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        $inst setLocation $x $y
+        lappend relocated [$inst getName]
+    }
+}
+puts "eco: [llength $relocated] select inverters moved to their muxes"
 
 # ----------------------------------------------------------------------------
 # Setup on extracted wires
@@ -89,6 +122,9 @@ proc larger_master {master} {
     lindex $larger [expr {min(1, [llength $larger] - 1)}] 1
 }
 
+# The pass works to 90% of the limits, since sign-off's extraction reads
+# slews some percent above the router's
+set_max_transition 288 [current_design]
 set resized {}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene $scene }
@@ -116,7 +152,7 @@ puts "eco: [llength $resized] drivers sized up for slew"
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] || $name in $relocated} {
         lappend changed $inst
     }
 }

@@ -35,7 +35,7 @@ report_stage groute_before_repair
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
 repair_top_hold $top_hold_margin $top_partition_hold_margin
 detailed_placement

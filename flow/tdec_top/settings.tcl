@@ -24,6 +24,11 @@ set reserve_pitch   9.600
 set macro_m5_pitch  0.768
 set macro_m5_offset 1.200
 
+# M6 straps at half the partitions' pitch. A register file's current climbs
+# to them on its own M5 straps, which at 5.4 um left the upper macro of each
+# port 2.34% below the supply at sign-off (R18).
+set top_m6_pitch    2.700
+
 # Top straps on M7 lie between the reserved stripes
 set m7_width       0.544
 set m7_spacing     0.096
@@ -47,6 +52,10 @@ set top_clock_skew    20
 set top_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set top_clock_root    BUFx24_ASAP7_75t_L
 set top_setup_margin  10
+
+# Slew is kept 15% inside the limits on global routes: sign-off's extraction
+# put pins that the router saw under 320 ps up to 325 ps
+set top_slew_margin   15
 
 # Hold is repaired in func alone. Shift times the same input paths against
 # scan_clk's mean arrival, which at FF left them 3 ps short of a 10 ps
