@@ -47,7 +47,7 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
     if {[llength [lmap iterm $iterms { expr {[[$iterm getInst] getName] in $partition_names ? 1 : [continue]} }]]} continue
-    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     set pin [$port getBBox]
     set name [$port getName]
     regsub -all {[][]} $name _ base
