@@ -24,12 +24,12 @@ set reserve_pitch   9.600
 set macro_m5_pitch  0.768
 set macro_m5_offset 1.200
 
-# M6 straps at half the partitions' pitch and half their width. A register
-# file's current climbs to them on its own M5 straps, which at 5.4 um left
-# the upper macro of each port 2.34% below the supply at sign-off (R19). At
-# full width the straps took a quarter of the M6 tracks, and the route ended
-# with 51 markers (R20).
-set top_m6_width    0.144
+# M6 straps at half the partitions' pitch and 0.16 um wide, the next width
+# that the layer takes. A register file's current climbs to them on its own
+# M5 straps, which at 5.4 um left the upper macro of each port 2.34% below
+# the supply at sign-off (R19). At full width the straps took a quarter of
+# the M6 tracks, and the route ended with 51 markers (R20).
+set top_m6_width    0.160
 set top_m6_pitch    2.700
 
 # Top straps on M7 lie between the reserved stripes
