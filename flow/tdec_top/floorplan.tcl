@@ -214,8 +214,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Partitions bring their grid up to M6
-define_pdn_grid -name partitions -macro -cells tdec_port -voltage_domains CORE -halo 0
+# Partitions bring their grid up to M6. The top's straps stop a little short
+# of each partition, so that they keep clear of its M5 and M6 pins: ended at
+# the edge, straps at 2.7 um met the pins' wires in 17 markers (R21).
+define_pdn_grid -name partitions -macro -cells tdec_port -voltage_domains CORE -halo $partition_grid_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The register files' supply pins are M4 rails across the whole macro. The

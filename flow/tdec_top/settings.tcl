@@ -32,6 +32,9 @@ set macro_m5_offset 1.200
 set top_m6_width    0.160
 set top_m6_pitch    2.700
 
+# Clearance of the top's straps around each partition
+set partition_grid_halo 1.080
+
 # Top straps on M7 lie between the reserved stripes
 set m7_width       0.544
 set m7_spacing     0.096
