@@ -46,7 +46,9 @@ R16  final, GDS, whole sign-off  +21.2      0        +15.2    0         0      4
 ECO  ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  25 pass, ir (5.48%) and record fail, 3 open
 R17  tree, new outline           -0.0       0        +15.0    n/a       n/a    41,446  trunk 366 ps to the partition pins
 R18  final, GDS, three ECOs      +1.2       0        +13.1    0         0      49,255  LVT tree, macro straps; ECO buffers -117.7 ps
-R19  ECO on final, GDS           +10.1      0        +14.8    0         0      49,412  six routed rounds, no slew miss
+R19  ECO on final, whole s-off   +10.1      0        +14.8    0         0      49,412  ir 2.34%, slew and a port buffer fail
+R20  final, GDS                  -307.3     -7,745   +8.5     4         51     43,456  M6 straps at 2.7 um full width, stopped
+R21  ECO on final, GDS           +34.8      0        +14.5    4         17     47,798  M6 straps 0.16 um wide; markers at pins
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The records of the runs that decided something are in this folder, and the

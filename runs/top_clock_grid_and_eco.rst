@@ -92,3 +92,36 @@ register is clocked about 20 ps after the partitions' mean, so a map_ready
 edge reaches the partition about 44 ps later than its budget. The
 partition's own 92.8 ps covers that, but neither level checks the split
 alone. Flat timing, in ``make checks``, is the check that holds both.
+
+4 Sign-off of R19 and what followed
+===================================
+
+The whole sign-off of R19 passed 26 checks, levels and the outline goals
+among them, and failed two::
+
+    FAIL  ir           0 of 2 items passed, 820 s
+            fail drop/VDD: 2.3374 % (at most 2), 16.4 mV at g_spine[5].u_spine.u_ram_hi.u_macro
+            fail drop/VSS: 2.3257 % (at most 2), 16.3 mV at g_spine[4].u_spine.u_ram_hi.u_macro
+    FAIL  electrical   6 of 13 items passed, 216 s
+            fail slew/func/SS: 8 pins over; worst u_reset_sync.u_bypass/B1 0.4508 ns (at most 0.32)
+            fail port_buffers: 4241 ports meet logic with no buffer or pad between: cfg_out_valid, ...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: die_area_um2=1.4393e+05 power_mw=434.64 setup_slack_ns=0.020702 hold_slack_ns=0.007452
+    SIGNOFF FAIL tdec_top (not signed off): 26 passed; failed: ir, electrical; open: parasitics
+
+The drop sat at the register files again, 2.85 times the floorplan estimate
+of 0.82%: each macro's current climbs its M5 straps to M6 straps 5.4 um
+apart. The reset bypass inverter, a kit cell that repair leaves alone, stood
+80 um from its mux, seven other pins were a few ps past 320 ps on sign-off's
+extraction, and placement repair had taken the buffer off cfg_out_valid.
+
+R20 put the top's M6 straps at 2.7 um at full width (estimate 0.40%), kept
+slew 15% inside its limit on global routes, and in the ECO put back every
+port buffer that repair had taken and set the select inverters beside their
+muxes. The straps took a quarter of the M6 tracks and the route ended with
+51 markers, so R20 was stopped. R21 narrowed the straps to 0.16 um (estimate
+0.59%), and its route ended with 17 markers where the straps met the M5 and
+M6 pins at the partitions' south and east edges. Routing the marked nets
+again in the ECO left 27. R22 stops the top's straps 1.08 um short of each
+partition.
