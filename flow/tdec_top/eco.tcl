@@ -81,14 +81,13 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $relocated] select inverters moved to their muxes"
 
 # ----------------------------------------------------------------------------
-# Setup on extracted wires
+# Setup
 # ----------------------------------------------------------------------------
 
-# Setup is mended by sizing and swapping alone. New buffers would be
-# legalized far from their drivers in the 81% full top, which took setup
-# from -6.1 to -117.7 ps on the status read paths.
-set eco_setup_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap}
+# The routed repair leaves setup met, and the ECO makes no setup repair of
+# its own. Each resized cell's nets are routed again, and in the crowded
+# channels some came back 300 um long: 150 sizings took the status read
+# paths from +7.7 to -271 ps (R22).
 
 # ----------------------------------------------------------------------------
 # Hold in both modes
@@ -122,9 +121,6 @@ proc larger_master {master} {
     lindex $larger [expr {min(1, [llength $larger] - 1)}] 1
 }
 
-# The pass works to 90% of the limits, since sign-off's extraction reads
-# slews some percent above the router's
-set_max_transition 288 [current_design]
 set resized {}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene $scene }
@@ -220,6 +216,19 @@ detailed_route \
     -top_routing_layer M7 \
     -droute_time_limit $top_route_time_limit \
     -verbose 1
+set markers [route_markers]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Nets routed again in the crowded channels can come back far longer, and
+# R22's ECO lost 79 ps of setup on the status read paths that way. The
+# router's repair on extracted wires mends setup, hold and slew in both
+# modes and undoes any round that loses.
+unset_dont_use $hold_cells
+routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 8
+set_dont_use $hold_cells
 set markers [route_markers]
 
 # ----------------------------------------------------------------------------
