@@ -236,7 +236,7 @@ $(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
 # stamps may start the earlier stages again.
 top-eco: $(TOP)/eco.gds $(TOP)/eco.png
 
-$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/eco.tcl tools/eco_repair.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v &: $(TOP)/eco.stamp

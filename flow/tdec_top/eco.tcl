@@ -226,8 +226,12 @@ set markers [route_markers]
 # R22's ECO lost 79 ps of setup on the status read paths that way. The
 # router's repair on extracted wires mends setup, hold and slew in both
 # modes and undoes any round that loses.
+# It aims 20 ps past setup and 20% inside the slew limits, since sign-off's
+# extraction of R22 read the status read paths 17 ps slower and six pins up
+# to 13% past their limit, where the router saw them met.
+source [file dirname [info script]]/../../tools/eco_repair.tcl
 unset_dont_use $hold_cells
-routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 8
+routed_repair_margins 20 $top_routed_hold_margin 20 M7 $top_route_time_limit 8
 set_dont_use $hold_cells
 set markers [route_markers]
 
