@@ -26,26 +26,25 @@ lists what is open.
 2 Outline
 =========
 
-The outline follows from the partition's cell area, as the Chixoy-TDEC
-specification derives in section 8.1. The outline of the layout handed off
-now (the top's run R16 with its ECO, on the partition's run P3) and the
-planned outline of the next layout are listed in the following table. The
-planned figures are not measured, and the positions are derived from the
-floorplan script.
+The block keeps the area of the outline frozen with the RTL and is twice as
+tall as wide, as the Chixoy-TDEC specification derives in section 8.1. The
+outline handed off (the top's run R22 on the partition's run P4) is listed in
+the following table, with the positions derived from the floorplan script.
 
-==================================  ====================  ==========================
-Figure                              Planned               R16 with ECO, P3
-==================================  ====================  ==========================
-block width                         267.2 um              262.602 um
-block height                        534.4 um              548.142 um
-height over width                   2.0                   2.09
-block area                          about 142,800 um2     143,943 um2
-partition outline                   243.2 x 54.8 um       238.572 x 56.430 um
-south edge of partition 0 (y0)      38.784 um             38.784 um
-partition pitch                     62.976 um             64.704 um
-core_clk pin height                 about 286.6 um        293.463 um
-M7 left free                        33.5%                 34.1%
-==================================  ====================  ==========================
+==================================  ==========================
+Figure                              R22 on P4
+==================================  ==========================
+block width                         267.840 um
+block height                        537.384 um
+height over width                   2.006
+block area                          143,933 um2
+partition outline                   241.056 x 55.080 um
+spine                               26.784 um
+south edge of partition 0 (y0)      38.784 um
+partition pitch                     63.360 um
+core_clk pin height                 288.084 um
+M7 left free                        33.5%
+==================================  ==========================
 
 Partition ``p`` stands at x = 0 with its south edge at ``y0 + p`` times the
 partition pitch.
@@ -107,13 +106,13 @@ tracks. Neighbouring west and east pins of one layer are 4 or 5 M4 tracks
 pitch of one layer, which follows from the outline, is listed in the following
 table.
 
-=====================================  ============  ==================
-Pins                                   Planned       R16 with ECO, P3
-=====================================  ============  ==================
-lane pins, M4 or M6                    0.202 um      0.208 um
-mapper pins, M4 or M6                  0.199 um      0.205 um
-south pins, M3 or M5                   3.41 um       3.32 um
-=====================================  ============  ==================
+=====================================  ==================
+Pins                                   R22 on P4
+=====================================  ==================
+lane pins, M4 or M6                    0.204 um
+mapper pins, M4 or M6                  0.200 um
+south pins, M3 or M5                   about 3.4 um
+=====================================  ==================
 
 Every input was timed with a BUFx4_ASAP7_75t_R driving its pin and every output
 with a load of 4 fF. A weaker driver or a larger load needs the block's paths

@@ -388,6 +388,28 @@ total, against a limit of 100 ps                    100 ps  70 ps
 The mapper and configuration registers must also lie within 30 ps of the mean
 arrival, because the port budgets count from it.
 
+Both levels build their trees from LVT buffers, and the top's from BUFx8 and
+up. The root buffer that the tree builder puts between a partition's clock
+pin and its root mux is taken out, since it only delays every register. With
+RVT buffers down to BUFx4 the top's trunk took 366 ps to the partition pins
+(R17). The tree of run R22 on P4 is broken down in the following table, from
+the flow's figures on extracted wires at SS, against the plan of 250 ps in
+the top and 250 ps in a partition.
+
+==================================================  ==========  ==========
+Part                                                Plan        R22 on P4
+==================================================  ==========  ==========
+block pin to the partition pins (trunk and branch)  250 ps      207 to 216 ps
+partition pin to its registers (P4's own tree)      250 ps      200 ps
+block pin to the partitions' registers              500 ps      407 to 416 ps
+block pin to the top's registers                    500 ps      357 to 419 ps
+==================================================  ==========  ==========
+
+Flat timing with the late derate gives about 455 ps of insertion at SS, so
+the budget keeps about 140 ps. The top's registers stand about 25 ps before
+the partitions' mean, a little over the plan's 20 ps, because the top's own
+register tree spreads by about 60 ps.
+
 9.2 Lane trees
 --------------
 
@@ -435,7 +457,13 @@ its full width. The top's M5 straps stop at a macro's halo, so every macro
 gets M5 straps of its own on a 0.768 um pitch over its full height, clear of
 its west pin column, joined to each M4 rail and to the M6 straps above.
 Before that, the lower 32x46 macro of every port met the grid at one node and
-dropped 5.48%.
+dropped 5.48%. A register file's current then climbs to the M6 straps and
+along them to the M7 straps, so the top's M6 straps stand at 2.7 um (0.16 um
+wide, about the M6 share of the partitions' 5.4 um straps) and every free gap
+of the M7 reserve holds two pairs of M7 straps. With M6 at 5.4 um and one M7
+pair a gap, the upper register file of each port dropped 2.34% (run R19),
+and with M6 at 2.7 um 2.02% (R22). The top's straps stop 1.08 um short of
+each partition, clear of its M5 and M6 pins.
 
 The static IR-drop limit of 3% is shared as 1% inside a partition and 2% in
 the top, because the two drops add along the path from the top's M7 straps

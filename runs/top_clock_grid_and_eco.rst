@@ -124,4 +124,28 @@ muxes. The straps took a quarter of the M6 tracks and the route ended with
 0.59%), and its route ended with 17 markers where the straps met the M5 and
 M6 pins at the partitions' south and east edges. Routing the marked nets
 again in the ECO left 27. R22 stops the top's straps 1.08 um short of each
-partition.
+partition, and its route ended with no marker.
+
+R22's own ECO first lost 271 ps of setup: the ECO's 150 sizings and its
+hold cells sent their nets through the crowded channels again, and some
+came back far longer. The ECO therefore makes no setup repair of its own and
+ends with the router's repair on extracted wires, which undoes any losing
+round; it ended at +6.0 ps setup and +9.7 ps hold on the router's
+extraction. Its whole sign-off, stopped after the drop check, read::
+
+    FAIL  electrical   10 of 13 items passed, 224 s
+            fail slew/func/SS: 6 pins over; worst load_slew82329/A 0.3631 ns (at most 0.32)
+    FAIL  slack        44 of 45 items passed, 225 s
+            fail setup/func/SS: -0.011161 ns (at least 0), u_cfg_decoder.stat_rd_valid$_SDFF_PP0_/QN
+                 to u_status.rd_data[19]$_SDFF_PP0_/D; 2 of 19166 endpoints miss
+    FAIL  ir           0 of 2 items passed, 1109 s
+            fail drop/VDD: 2.0156 % (at most 2), 14.1 mV at g_spine[5].u_spine.u_ram_hi.u_macro
+            fail drop/VSS: 2.0014 % (at most 2), 14 mV at g_spine[0].u_spine.u_ram_hi.u_macro
+
+The other 17 checks that ran passed, routing among them, and the port
+buffers now miss only at the abutted lane pins. Sign-off's extraction read
+the status read paths 17 ps slower than the router's and six pins up to 13%
+past their slew limit. The drop estimate had fallen to 0.59%, but sign-off
+measured 2.02%, so the estimate is a guide to direction only. R23 adds a
+second pair of M7 straps in every free gap of the reserve (estimate 0.36%),
+and its ECO repairs 20 ps past setup and 20% inside the slew limits.
