@@ -35,13 +35,10 @@ set top_m6_pitch    2.700
 # Clearance of the top's straps around each partition
 set partition_grid_halo 1.080
 
-# Top straps on M7 lie between the reserved stripes, two pairs in each free
-# gap. With one pair the upper register file of each port still dropped
-# 2.02% at sign-off (R22), fed over M6 from M7 straps 9.6 um apart.
+# Top straps on M7 lie between the reserved stripes
 set m7_width       0.544
 set m7_spacing     0.096
 set m7_offset      4.800
-set m7_second_offset 7.360
 
 # ----------------------------------------------------------------------------
 # Placement
