@@ -125,12 +125,13 @@ proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 
 # The next element of a chain on a net: a scan input, a lockup latch, a
 # partition's scan input or the chain's output port, searched breadth first
-# through the buffers that repair adds, since a flop's QN may also feed
+# through the buffers and delay cells that repair adds (up to 40 deep on the
+# long top hops), since a flop's QN may also feed
 # functional buffers
 proc chain_step {start from} {
     set frontier [list $start]
     set seen [dict create]
-    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
         set next {}
         foreach net $frontier {
             if {[dict exists $seen $net]} continue

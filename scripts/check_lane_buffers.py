@@ -10,6 +10,7 @@ LANE_PORT = re.compile(r"^(lane\d+_(data|valid|cws|uncorr|chan)|lane_fclk|lane_r
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*)\)\s*$", re.S)
 REFERENCE = re.compile(r"\b(lane\d+_(?:data|valid|cws|uncorr|chan)|lane_fclk|lane_rst_n)\b(\s*\[\s*\d+\s*\])?")
 BUFFER_CELLS = ("BUF", "HB")
+CLOCK_MUX_CELL = "AO22"
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 
 
@@ -56,11 +57,18 @@ def main():
     if top_count == 0:
         failures.append("top: no lane pin found")
 
-    # Partition: each lane pin drives exactly one buffer
+    # Partition: each lane pin drives exactly one buffer. A lane clock pin
+    # drives its tree's root mux alone, which the partition's own sign-off
+    # takes as the port's cell; the tree builder's buffer ahead of it is
+    # taken out.
     partition_loads = references(partition_netlist)
     for net, users in sorted(partition_loads.items()):
         if len(users) != 1:
             failures.append(f"partition {net} has {len(users)} loads")
+        elif net.startswith("lane_fclk"):
+            master, instance = users[0]
+            if not (master.startswith(CLOCK_MUX_CELL) and instance.endswith("u_lane_clock.u_select")):
+                failures.append(f"partition {net} drives {master} {instance}, not its root mux")
         elif not users[0][0].startswith(BUFFER_CELLS):
             failures.append(f"partition {net} drives {users[0][0]}, not a buffer")
     if len(partition_loads) == 0:
