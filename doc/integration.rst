@@ -208,26 +208,25 @@ The timing figures of the layout handed off are listed in the following
 table. Flat timing reads the top's netlist with each partition's netlist and
 parasitics.
 
-==================================  ===============  ==============================  ==========================
+==================================  ===============  ==============================  ==================
 Figure                              Limit            Measured                        Run
-==================================  ===============  ==============================  ==========================
-core_clk insertion to the           at most 595 ps   608.5 to 634.4 ps at SS,        flat timing, R16 with
-partition registers                                  **missed**                      ECO and P3
-core_clk insertion to the top's     at most 595 ps   564.7 to 611.0 ps at SS         flat timing, R16 with
-registers                                                                            ECO and P3
-core_clk skew across both levels    at most 100 ps   69.7 ps at SS, 36.0 ps at FF    flat timing, R16 with
-                                                                                     ECO and P3
-core_clk insertion inside the                        269 ps at SS, skew 12.6 ps      P3
+==================================  ===============  ==============================  ==================
+core_clk insertion to the           at most 595 ps   430.0 to 456.1 ps at SS         flat timing, R24
+partition registers                                                                  on P4
+core_clk insertion to the top's     at most 595 ps   391.4 to 445.6 ps at SS         flat timing, R24
+registers                                                                            on P4
+core_clk skew across both levels    at most 100 ps   64.7 ps at SS, 44.2 ps at FF    flat timing, R24
+                                                                                     on P4
+core_clk insertion inside the                        213 ps at SS, skew 69 ps        P4
 partition
-lane insertion from the pin         at most 350 ps   174 / 196 ps at SS              P3
-lane skew at the capture flops      at most 80 ps    2.8 / 2.9 ps at SS              P3
-setup at SS                         at least 0 ps    +20.1 ps partition, +18.5 ps    P3, ECO on R16
-                                                     top, flat **-33.7 ps**
-hold at SS and FF                   at least 0 ps    partition +33.3 / +9.2 ps,      P3, ECO on R16
-                                                     top +41.2 / +14.7 ps
-shift hold at FF                    at least 0 ps    partition +0.07 ps, top         P3, ECO on R16
-                                                     +14.7 ps
-==================================  ===============  ==============================  ==========================
+lane insertion from the pin         at most 350 ps   160 / 159 ps SS, 91 / 93 FF     per-lane report
+lane skew at the capture flops      at most 80 ps    2.1 to 4.3 ps                   per-lane report
+setup at SS                         at least 0 ps    +37.3 ps partition, +28.9 ps    P4, R24
+                                                     top, flat +9.9 ps
+hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R24
+                                                     +9.4 ps top, flat +33.3 (SS)
+                                                     and +10.1 ps (FF)
+==================================  ===============  ==============================  ==================
 
 5 Power
 =======
@@ -272,14 +271,11 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      5.48% VDD, 5.23% VSS,         ECO on R16
-                                                   **missed**, at the lower
-                                                   32x46 macro of every port
-drop at the partitions' supply     within the      1.24%                         ECO on R16
-pins                               top's 2%
-static drop in a partition         at most 1%      0.41%                         P3
-power of the block                                 405.3 mW                      ECO on R16
-power of one partition                             27.57 mW                      P3
+static drop in the top             at most 2%      2.02% VDD, 2.00% VSS,         R24
+                                                   **missed**
+static drop in a partition         at most 1%      0.53%                         P4
+power of the block                                 435.5 mW                      R24
+power of one partition                             31.4 mW                       P4
 =================================  ==============  ============================  ==============
 
 6 M7 reserve
@@ -385,8 +381,9 @@ View       tdec_top                                        tdec_port
 GDS        the top with the eight partitions merged        the partition
 LEF        abstract that keeps the top's own shapes, so    abstract of the partition
            the reserved M7 stripes stay open
-Liberty                                                    SS, TT and FF
-netlist    after routing and the ECO, with scan            after routing, with scan
+Liberty                                                    SS, TT and FF, func mode
+netlist    after routing and the ECO, with scan, without   after routing, with scan,
+           fill and tap cells                              without fill and tap cells
 SPEF       extracted from the final database, one file     extracted from the final
            for each corner with the kit's single RC model  database, as for the top
 SDC        func and shift                                  func and shift
@@ -408,43 +405,30 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           partition 25 checks pass, structure and record fail.   P3, ECO on R16
-                           Top 25 checks pass, ir and record fail, and
-                           parasitics, electrical and levels are open.
-top IR drop                5.48% (VDD) and 5.23% (VSS) against 2%, at the lower   ECO on R16
-                           32x46 macro of every port, whose supply pins reach
-                           the grid at one point. The partitions' supply pins
-                           see 1.24%, so the straps over the column are too
-                           sparse as well.
-flat setup                 -33.7 ps at SS (TNS -1,096 ps) from ``map*_ready``     flat timing,
-                           into the keep and tag field of the skid buffer,        ECO on R16
-                           whose clock arrives 75 ps before the mean. Each        and P3
-                           level passes alone.
-core_clk insertion         608.5 to 634.4 ps at SS against 595 ps                 flat timing,
-                                                                                  ECO on R16
-                                                                                  and P3
-partition utilization      55.1% against 54%, from the lane hold padding          P3
-outline                    2.09 times as tall as wide against 1.98 to 2.02        R16
-levels and record          the top needs a new whole run of the partition, and    P3, ECO on R16
-                           a run with the record has not been made for the top
-abutted lane pins          sign-off cannot see the partition's port buffer        ECO on R16
+sign-off verdict           partition SIGNOFF PASS. Top: 26 checks pass,           P4, R24
+                           electrical fails on slew, and ir and parasitics
+                           are open.
+top slew                   four pins up to 363 ps against 320 ps at SS on the     R24
+                           scan_mode net, which case analysis holds constant in
+                           both modes, so the layout's repair never saw it
+top IR drop                2.02% (VDD) and 2.00% (VSS) against 2%, at the         R24
+                           upper 32x46 register file of a port, fed over M6
+                           from M7 straps 9.6 um apart. Three attempts took it
+                           from 5.48% (section 5.3).
+abutted lane pins          sign-off cannot see the partition's port buffer        R24
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-partition shift hold       passes by 0.07 ps at FF                                P3
-top size                   46,808 placed cells of its own against 30,000          ECO on R16
-                           planned, from repeaters and hold cells. The 22,810
-                           synthesized cells are within the limit.
-rebuild                    the layouts that the current flow builds have not      none
-                           been signed off
 block views                no Liberty view of the whole block (section 10)        none
 marker format              the marker profiles are this block's own, not the      none
                            IEEE 802.3 alignment marker format, and the Clause
                            119 descrambling of the header bit was not checked
                            against the standard's text
-design limits              lane skew below one period (section 4.3), lane clocks  mutant runs
+design limits              lane skew below one period (section 4.3), lane clocks  review table
                            that run through every reset (section 7), settings
                            that meet pairs in flight and do not relock a
                            channel (section 8), and three mutants that survive,
                            which no port shows
+clean rebuild              one ``make signoff`` from a clean checkout has not     none
+                           been run at the hand-off commit
 =========================  =====================================================  ==============

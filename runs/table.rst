@@ -50,6 +50,8 @@ R19  ECO on final, whole s-off   +10.1      0        +14.8    0         0      4
 R20  final, GDS                  -307.3     -7,745   +8.5     4         51     43,456  M6 straps at 2.7 um full width, stopped
 R21  ECO on final, GDS           +34.8      0        +14.5    4         17     47,798  M6 straps 0.16 um wide; markers at pins
 R22  ECO on final, sign-off      +6.0       0        +9.7     4         0      45,584  straps clear of partitions; ir 2.02%, slack
+R23  detailed route              +0.2       0        +12.2    n/a       135    n/a     second M7 pair in each gap, stopped
+R24  ECO on R22, whole s-off     +35.8      0        +9.7     4         0      45,590  26 pass; slew fails, ir 2.02% open
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The records of the runs that decided something are in this folder, and the

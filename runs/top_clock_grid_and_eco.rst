@@ -146,6 +146,47 @@ The other 17 checks that ran passed, routing among them, and the port
 buffers now miss only at the abutted lane pins. Sign-off's extraction read
 the status read paths 17 ps slower than the router's and six pins up to 13%
 past their slew limit. The drop estimate had fallen to 0.59%, but sign-off
-measured 2.02%, so the estimate is a guide to direction only. R23 adds a
-second pair of M7 straps in every free gap of the reserve (estimate 0.36%),
-and its ECO repairs 20 ps past setup and 20% inside the slew limits.
+measured 2.02%, so the estimate is a guide to direction only.
+
+R23 added a second pair of M7 straps in every free gap of the reserve
+(estimate 0.36%). Its first detailed route left 35 markers, all at the
+mouth of the channel between ports 1 and 2 on the spine's west side, and the
+repair rounds raised them to about 135, so R23 was stopped and the straps
+taken back. That is the third attempt at the drop, and the limit stands
+missed at R22's 2.02%.
+
+R24 is R22's routed layout with a new ECO, whose repair on extracted wires
+aims 20 ps past setup and 20% inside the slew limits. It ended at +35.8 ps
+setup and +9.7 ps hold on the router's extraction, with no pin past a limit
+and no router marker.
+
+5 Sign-off of R24
+=================
+
+The whole sign-off of R24 with ``--record`` ran at the flow of commit
+dbda362::
+
+    FAIL  electrical   10 of 13 items passed, 173 s
+            fail slew/func/SS: 4 pins over; worst load_slew82329/A 0.3631 ns (at most 0.32),
+                 u_clock_mux.u_select_inv/A 0.3583 ns (at most 0.32)
+    PASS  slack        45 of 45 items passed, 173 s
+    OPEN  ir           0 of 2 items passed, 603 s
+            fail drop/VDD: 2.0156 % (at most 2), 14.1 mV at g_spine[5].u_spine.u_ram_hi.u_macro
+            fail drop/VSS: 2.0014 % (at most 2), 14 mV at g_spine[0].u_spine.u_ram_hi.u_macro
+    PASS  drc          3 of 3 items passed, 2740 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: die_area_um2=1.4393e+05 power_mw=435.52 setup_slack_ns=0.028863
+             hold_slack_ns=0.009424 die_aspect=2.0064
+    SIGNOFF FAIL tdec_top (not signed off): 26 passed; failed: electrical;
+             open: ir, parasitics
+
+The four slew misses lie on one net, from a BUFx2 in the south strip to the
+clock mux select inverter and a buffer 170 um away on the spine. It carries
+scan_mode, which case analysis holds constant in both modes, so neither the
+flow's repair nor its reports saw a transition on it. The project's checks
+on the same layout pass: flat timing (insertion 456.1 ps, skew 64.7 and 44.2
+ps, setup +9.9 ps, hold +33.3 and +10.1 ps), all 16 lanes at SS and FF
+(``runs/lane_report.rst``), the floorplan of both levels, SLVT 0%, all 16
+scan chains and the reset check. ``make handoff`` wrote and read back both
+levels in both modes.

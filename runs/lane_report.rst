@@ -1,0 +1,154 @@
+.. ============================================================================
+.. lane report : setup, hold, insertion and skew of the sixteen lanes
+.. ============================================================================
+
+===============
+Per-lane timing
+===============
+
+Chixoy-TDEC takes sixteen source-synchronous lanes, two into each of the
+eight instances of the port partition tdec_port. This report gives, at SS
+and FF, the setup and hold slack over each lane's 264 input pins, the
+insertion of its forwarded clock from the lane clock pin to its 264 capture
+flops, and the skew across those flops.
+
+1 Run
+=====
+
+The figures were taken by ``make check-lanes`` on run P4 and R24 at commit
+7728645 with local changes. The files that it read are listed in the following
+table.
+
+=======================  ==========================================  ============  ================
+Input                    File                                        SHA-256       Modified, UTC
+=======================  ==========================================  ============  ================
+partition layout         build/signoff/tdec_port/layout/final.def    2187da998a01  2026-12-21 16:53
+partition constraints    constraints/tdec_port_func.sdc              1b1d87e3d2c1  2026-12-21 16:25
+partition parasitics SS  build/signoff/tdec_port/parasitics/SS.spef  d5ea8ea1f8bd  2026-12-21 16:54
+partition parasitics FF  build/signoff/tdec_port/parasitics/FF.spef  d5ea8ea1f8bd  2026-12-21 16:54
+top layout               build/signoff/tdec_top/layout/final.def     16b33a8bbb93  2026-12-21 21:09
+partition abstract       build/tdec_port/tdec_port.lef               a6e5998ccb17  2026-12-21 17:16
+partition view SS        build/tdec_port/tdec_port_slow.lib          8e4d30dffe62  2026-12-21 17:16
+partition view FF        build/tdec_port/tdec_port_fast.lib          19159dcdcf1c  2026-12-21 17:16
+top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef   18a5c95f72cd  2026-12-21 21:09
+top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef   18a5c95f72cd  2026-12-21 21:09
+=======================  ==========================================  ============  ================
+
+2 Figures by level
+==================
+
+Every port is the same hardened partition, placed eight times, and the lane
+pins of each instance abut the top's lane pins. Lanes A and B are therefore
+measured once, on the partition with its own constraints and parasitics,
+and their figures repeat in all eight instances. Lane k is lane A of port
+k/2 for even k and lane B for odd k. The top adds only its own wire from
+each lane pin to the partition pin, timed with an ideal driver because the
+partition's figures already count a driving cell at its pins. That wire is
+about 0 ps where the pins abut. The source of each figure is listed in the
+following table.
+
+===========  ========================================  ===============================================
+Figure       Partition, lanes A and B                  Top, each lane
+===========  ========================================  ===============================================
+setup slack  worst over the 264 input pins             less latest data wire, plus earliest clock wire
+hold slack   worst over the 264 input pins             plus earliest data wire, less latest clock wire
+insertion    latest capture flop arrival from the pin  plus latest clock wire
+skew         spread of the latest capture arrivals     none
+===========  ========================================  ===============================================
+
+The partition's figures are listed in the following table, in ps.
+
+====  ======  =====  ====  =========  ====  =====
+Lane  Corner  Setup  Hold  Insertion  Skew  Flops
+====  ======  =====  ====  =========  ====  =====
+A     SS      262.9  76.2  159.7      2.1   264
+B     SS      254.9  95.9  159.4      3.9   264
+A     FF      413.1  24.6  91.4       2.3   264
+B     FF      411.3  28.4  92.7       4.3   264
+====  ======  =====  ====  =========  ====  =====
+
+The top's wires from each lane pin to its partition pin are listed in the
+following table, in ps.
+
+====  ====  ======  ========  ========  =========  =========
+Lane  Port  Corner  Data max  Data min  Clock max  Clock min
+====  ====  ======  ========  ========  =========  =========
+0     0     SS      0.0       0.0       0.0        0.0
+1     0     SS      0.0       0.0       0.0        0.0
+2     1     SS      0.0       0.0       0.0        0.0
+3     1     SS      0.0       0.0       0.0        0.0
+4     2     SS      0.0       0.0       0.0        0.0
+5     2     SS      0.0       0.0       0.0        0.0
+6     3     SS      0.0       0.0       0.0        0.0
+7     3     SS      0.0       0.0       0.0        0.0
+8     4     SS      0.0       0.0       0.0        0.0
+9     4     SS      0.0       0.0       0.0        0.0
+10    5     SS      0.0       0.0       0.0        0.0
+11    5     SS      0.0       0.0       0.0        0.0
+12    6     SS      0.0       0.0       0.0        0.0
+13    6     SS      0.0       0.0       0.0        0.0
+14    7     SS      0.0       0.0       0.0        0.0
+15    7     SS      0.0       0.0       0.0        0.0
+0     0     FF      0.0       0.0       0.0        0.0
+1     0     FF      0.0       0.0       0.0        0.0
+2     1     FF      0.0       0.0       0.0        0.0
+3     1     FF      0.0       0.0       0.0        0.0
+4     2     FF      0.0       0.0       0.0        0.0
+5     2     FF      0.0       0.0       0.0        0.0
+6     3     FF      0.0       0.0       0.0        0.0
+7     3     FF      0.0       0.0       0.0        0.0
+8     4     FF      0.0       0.0       0.0        0.0
+9     4     FF      0.0       0.0       0.0        0.0
+10    5     FF      0.0       0.0       0.0        0.0
+11    5     FF      0.0       0.0       0.0        0.0
+12    6     FF      0.0       0.0       0.0        0.0
+13    6     FF      0.0       0.0       0.0        0.0
+14    7     FF      0.0       0.0       0.0        0.0
+15    7     FF      0.0       0.0       0.0        0.0
+====  ====  ======  ========  ========  =========  =========
+
+3 Results
+=========
+
+The sixteen lanes are listed in the following table, in ps. The limits are a
+slack of at least 0 ps, an insertion of at most 350 ps and a skew of at
+most 80 ps across the 264 capture flops of a lane.
+
+====  ====  ====  ======  =====  ====  =========  ====  =======
+Lane  Port  Side  Corner  Setup  Hold  Insertion  Skew  Verdict
+====  ====  ====  ======  =====  ====  =========  ====  =======
+0     0     A     SS      262.9  76.2  159.7      2.1   PASS
+1     0     B     SS      254.9  95.9  159.4      3.9   PASS
+2     1     A     SS      262.9  76.2  159.7      2.1   PASS
+3     1     B     SS      254.9  95.9  159.4      3.9   PASS
+4     2     A     SS      262.9  76.2  159.7      2.1   PASS
+5     2     B     SS      254.9  95.9  159.4      3.9   PASS
+6     3     A     SS      262.9  76.2  159.7      2.1   PASS
+7     3     B     SS      254.9  95.9  159.4      3.9   PASS
+8     4     A     SS      262.9  76.2  159.7      2.1   PASS
+9     4     B     SS      254.9  95.9  159.4      3.9   PASS
+10    5     A     SS      262.9  76.2  159.7      2.1   PASS
+11    5     B     SS      254.9  95.9  159.4      3.9   PASS
+12    6     A     SS      262.9  76.2  159.7      2.1   PASS
+13    6     B     SS      254.9  95.9  159.4      3.9   PASS
+14    7     A     SS      262.9  76.2  159.7      2.1   PASS
+15    7     B     SS      254.9  95.9  159.4      3.9   PASS
+0     0     A     FF      413.1  24.6  91.4       2.3   PASS
+1     0     B     FF      411.3  28.4  92.7       4.3   PASS
+2     1     A     FF      413.1  24.6  91.4       2.3   PASS
+3     1     B     FF      411.3  28.4  92.7       4.3   PASS
+4     2     A     FF      413.1  24.6  91.4       2.3   PASS
+5     2     B     FF      411.3  28.4  92.7       4.3   PASS
+6     3     A     FF      413.1  24.6  91.4       2.3   PASS
+7     3     B     FF      411.3  28.4  92.7       4.3   PASS
+8     4     A     FF      413.1  24.6  91.4       2.3   PASS
+9     4     B     FF      411.3  28.4  92.7       4.3   PASS
+10    5     A     FF      413.1  24.6  91.4       2.3   PASS
+11    5     B     FF      411.3  28.4  92.7       4.3   PASS
+12    6     A     FF      413.1  24.6  91.4       2.3   PASS
+13    6     B     FF      411.3  28.4  92.7       4.3   PASS
+14    7     A     FF      413.1  24.6  91.4       2.3   PASS
+15    7     B     FF      411.3  28.4  92.7       4.3   PASS
+====  ====  ====  ======  =====  ====  =========  ====  =======
+
+Every lane meets its limits at SS and FF.
