@@ -5,10 +5,13 @@
 # Repair of setup, hold, slew and load on extracted wires of a routed
 # layout, aiming past the limits by the given margins, with the routing
 # that each round needs and any losing round undone. The slew margin is in
-# percent, and case-analysed port nets are repaired too.
-proc routed_repair_margins {setup_margin hold_margin slew_margin top_layer time_limit rounds} {
-    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+# percent, and case-analysed port nets are repaired too. With every_gain set,
+# a round is routed for any gain in slack, not only for 0.2% of the period.
+proc routed_repair_margins {setup_margin hold_margin slew_margin top_layer time_limit rounds {every_gain 0}} {
+    set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -design_args [list -slew_margin $slew_margin -case_ports] \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]]
+    if {$every_gain} { lappend options -all_gains }
+    repair_routed_timing {*}$options
 }
