@@ -24,13 +24,17 @@ set reserve_pitch   9.600
 set macro_m5_pitch  0.768
 set macro_m5_offset 1.200
 
-# M6 straps at half the partitions' pitch and 0.16 um wide, the next width
-# that the layer takes. A register file's current climbs to them on its own
-# M5 straps, which at 5.4 um left the upper macro of each port 2.34% below
-# the supply at sign-off (R19). At full width the straps took a quarter of
-# the M6 tracks, and the route ended with 51 markers (R20).
+# M6 straps 0.16 um wide, the next width that the layer takes. A register
+# file's current climbs to them on its own M5 straps, which at 5.4 um left
+# the upper macro of each port 2.34% below the supply at sign-off (R19). At
+# full width the straps took a quarter of the M6 tracks, and the route ended
+# with 51 markers (R20). The pitch divides the ports' 63.36 um, so that seven
+# pairs cross every register file. At 2.7 um the phase moved from port to
+# port, and the files with six VDD straps dropped 2.02% at sign-off against
+# 1.79% with seven (R24).
 set top_m6_width    0.160
-set top_m6_pitch    2.700
+set top_m6_pitch    2.640
+set top_m6_offset   0.420
 
 # Clearance of the top's straps around each partition
 set partition_grid_halo 1.080
