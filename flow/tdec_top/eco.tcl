@@ -93,6 +93,14 @@ puts "eco: [llength $relocated] select inverters moved to their muxes"
 # Hold in both modes
 # ----------------------------------------------------------------------------
 
+# Shift times scan_in against scan_clk's mean arrival. Sign-off of R26 read
+# two of these paths 3 ps short of hold at FF, where the flow saw +10 ps, so
+# the hold cell behind each scan_in port buffer takes the slowest size. Shift
+# setup on them has over 3 ns in hand.
+foreach cell [get_cells scan_in_delay_*] {
+    replace_cell $cell HB4xp67_ASAP7_75t_R
+}
+
 # Shift times rst_n against the reset synchronizer's removal and the cfg_in
 # inputs against scan_clk, which the func-only repair of the earlier stages
 # never saw
@@ -138,6 +146,55 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     }
 }
 puts "eco: [llength $resized] drivers sized up for slew"
+
+# ----------------------------------------------------------------------------
+# Slew on nets held by case analysis
+# ----------------------------------------------------------------------------
+
+# scan_mode and scan_en are constant in both modes, so no repair sees a slew
+# on their trees, while sign-off judges it. R24's scan_mode net reached 363 ps
+# across 200 um. Pins that break a limit only with the case taken off get
+# their drivers sized here, and the modes' own values are put back after.
+proc slew_violators {scene} {
+    with_output_to_variable text { report_check_types -max_slew -violators -scene $scene }
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        lappend pins $pin
+    }
+    return $pins
+}
+
+set held_ports [get_ports {scan_mode scan_en}]
+set held_values {func 0 shift 1}
+set held_sized 0
+dict for {mode value} $held_values {
+    set_mode $mode
+    set seen [slew_violators ${mode}_slow]
+    unset_case_analysis $held_ports
+    for {set round 0} {$round < 3} {incr round} {
+        set sized {}
+        foreach pin [slew_violators ${mode}_slow] {
+            if {$pin in $seen} continue
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+            if {![llength $driver]} continue
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            if {$name in $sized} continue
+            set target [larger_master [get_property $cell ref_name]]
+            if {$target eq ""} continue
+            replace_cell $cell $target
+            lappend resized $name
+            lappend sized $name
+            puts "eco: $name to $target on a net held by case analysis"
+        }
+        incr held_sized [llength $sized]
+        if {![llength $sized]} break
+    }
+    set_case_analysis $value $held_ports
+}
+set_mode func
+set resized [lsort -unique $resized]
+puts "eco: $held_sized drivers sized up on nets held by case analysis"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -229,9 +286,11 @@ set markers [route_markers]
 # It aims 20 ps past setup and 20% inside the slew limits, since sign-off's
 # extraction of R22 read the status read paths 17 ps slower and six pins up
 # to 13% past their limit, where the router saw them met.
+# Every gain gets a round, since R26's repair stopped after one round at
+# +0.8 ps, when no single round gained 0.2% of the period.
 source [file dirname [info script]]/../../tools/eco_repair.tcl
 unset_dont_use $hold_cells
-routed_repair_margins 20 $top_routed_hold_margin 20 M7 $top_route_time_limit 8
+routed_repair_margins 20 $top_routed_hold_margin 20 M7 $top_route_time_limit 8 1
 set_dont_use $hold_cells
 set markers [route_markers]
 
