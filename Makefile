@@ -145,7 +145,7 @@ $(PORT)/final.png: $(PORT)/final.def flow/image.tcl
 
 # The whole sign-off of the partition, on the final layout and its views
 port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
-	signoff run signoff/tdec_port.toml
+	signoff run signoff/tdec_port.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -252,7 +252,7 @@ $(TOP)/eco.png: $(TOP)/eco.def $(PORT)/tdec_port.lef flow/image.tcl
 # The whole sign-off of the top, on the ECO layout, which needs the
 # partition's own to pass
 top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
-	signoff run signoff/tdec_top.toml
+	signoff run signoff/tdec_top.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -261,6 +261,9 @@ top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 # Both levels from their sources to GDS, the sign-off command at each level,
 # the project's own checks on what it signed, and the hand-off views. Every
 # step runs even after a failure, and the status says whether any failed.
+# SIGNOFF_FLAGS="--release --record" makes it the release run.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory port-signoff || status=1; \
