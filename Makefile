@@ -261,7 +261,8 @@ top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 # Both levels from their sources to GDS, the sign-off command at each level,
 # the project's own checks on what it signed, and the hand-off views. Every
 # step runs even after a failure, and the status says whether any failed.
-# SIGNOFF_FLAGS="--release --record" makes it the release run.
+# SIGNOFF_FLAGS=--release makes it the release run, which holds every
+# figure to the committed record.
 SIGNOFF_FLAGS ?=
 
 signoff:
