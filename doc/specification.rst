@@ -458,12 +458,17 @@ gets M5 straps of its own on a 0.768 um pitch over its full height, clear of
 its west pin column, joined to each M4 rail and to the M6 straps above.
 Before that, the lower 32x46 macro of every port met the grid at one node and
 dropped 5.48%. A register file's current then climbs to the M6 straps and
-along them to the M7 straps, so the top's M6 straps stand at 2.7 um (0.16 um
-wide, about the M6 share of the partitions' 5.4 um straps) and every free gap
-of the M7 reserve holds two pairs of M7 straps. With M6 at 5.4 um and one M7
-pair a gap, the upper register file of each port dropped 2.34% (run R19),
-and with M6 at 2.7 um 2.02% (R22). The top's straps stop 1.08 um short of
-each partition, clear of its M5 and M6 pins.
+along them to the M7 straps, which stand 9.6 um apart with the macro's centre
+under a reserved stripe between them. The top's M6 straps are therefore
+0.16 um wide on a 2.64 um pitch. The pitch divides the ports' 63.36 um, so
+that seven pairs cross every 16.8 um tall register file at the same height.
+With M6 at 5.4 um the upper register file of each port dropped 2.34% (run
+R19). At 2.7 um (R22) the straps fell at a different height in each port,
+and the files crossed by six VDD straps dropped 2.02% against 1.79% for
+those crossed by seven. At 2.64 um every file drops 1.78% (R27). A second M7
+pair in the free gaps of the reserve crowded the mouth of the channel
+between ports 1 and 2 with router markers twice (R23, R25). The top's straps
+stop 1.08 um short of each partition, clear of its M5 and M6 pins.
 
 The static IR-drop limit of 3% is shared as 1% inside a partition and 2% in
 the top, because the two drops add along the path from the top's M7 straps
@@ -471,7 +476,9 @@ to a partition's cells, and the top's grid feeds eight partitions and 20
 macros along 537 um under the M7 reserve. The sum is the block's 3%, counted
 from its M7 straps. The SRAMs are taken at 2 mW for a 32x46 and 4 mW for a
 128x64 macro at full rate, 48 mW in all, and the cells at the activity of the
-workload run.
+workload run. Sign-off's power analysis takes an upper 32x46 file at 7.85 mW
+at the workload's activity (R24), about four times that figure, so the grid
+above was sized on sign-off's drop and not on the plan's currents.
 
 11 Scan
 =======
@@ -533,25 +540,25 @@ synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
 the estimate of 25,000 cells is corrected to about 33,000.
 
 The placed cells of both levels are listed by kind in the following table,
-from partition run P4 and the top's run R19 after its ECO (``scripts/cell_kinds.tcl``).
+from partition run P4 and the top's run R27 after its ECO (``scripts/cell_kinds.tcl``).
 Taps and fill are left out of the totals.
 
 ==================  ==================  ==================
-Kind                tdec_port (P4)      tdec_top own (R19)
+Kind                tdec_port (P4)      tdec_top own (R27)
 ==================  ==================  ==================
-logic               21,934              18,319
+logic               21,934              19,459
 registers           11,123              6,300
-port buffers        1,342               3,078
-repeaters           2,694               10,603
-hold cells          1,950               11,815
-clock tree          335                 308
-total placed        39,378              50,423
+port buffers        1,342               1,690
+repeaters           2,694               12,291
+hold cells          1,950               15,113
+clock tree          335                 401
+total placed        39,378              55,254
 ==================  ==================  ==================
 
-The block holds 8 x 39,378 + 50,423 = 365,447 placed cells, against the
+The block holds 8 x 39,378 + 55,254 = 370,278 placed cells, against the
 statement's estimate of about 215,000 (eight partitions of 25,000 and 15,000
 in the top). The planned size is corrected to about 39,000 placed cells a
-partition and 50,000 in the top, for these reasons:
+partition and 55,000 in the top, for these reasons:
 
 * FIFO depth 6, which the reuse time above sets, and the second holding word
   of each lane, which bring the lane front end to about 4,800 flops and a
@@ -560,7 +567,7 @@ partition and 50,000 in the top, for these reasons:
 * repair and repeaters on the spine, where context, sweep and status wires
   run up to 500 um, and the output buffers of the 4,304 mapper output pins,
 * hold cells, about 1,950 in a partition (half of them on the lane inputs,
-  section 9.2) and about 11,800 in the top, on the register files' inputs
+  section 9.2) and about 15,100 in the top, on the register files' inputs
   and on top paths whose clock spreads by about 70 ps.
 
 The top's placed count is a figure of the layout and no limit; the locked
