@@ -52,7 +52,14 @@ R21  ECO on final, GDS           +34.8      0        +14.5    4         17     4
 R22  ECO on final, sign-off      +6.0       0        +9.7     4         0      45,584  straps clear of partitions; ir 2.02%, slack
 R23  detailed route              +0.2       0        +12.2    n/a       135    n/a     second M7 pair in each gap, stopped
 R24  ECO on R22, whole s-off     +35.8      0        +9.7     4         0      45,590  26 pass; slew fails, ir 2.02% open
+R25  detailed route              -61.9      -144     +11.8    4         27     50,939  one more M7 pair over the upper files, stopped
+R26  ECO on final, trial s-off   +0.8       0        +10.3    4         0      54,101  M6 at 2.64 um; ir 1.78%, shift hold -3.1 ps
+R27  ECO on R26, whole s-off     +21.8      0        +13.3    4         0      54,243  scan_in hold cells, every gain; see record
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+
+The release run, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit ba1fb98, rebuilt P4 and R27 bit for bit, and its verdicts
+are those of the release record (Release 1.0, sections 2 and 3).
 
 The records of the runs that decided something are in this folder, and the
 pictures of the final layouts are tdec_port.png and tdec_top.png.

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. release.rst : verdict lines of the release run
+.. ============================================================================
+
+============
+Release 1.0
+============
+
+1 Run
+=====
+
+Release 1.0 is commit ba1fb98. The release run was one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with ``build/``
+linked to an empty cache folder and the layout thread count pinned at 8. It
+rebuilt the partition's layout P4 and the top's layout R27 bit for bit (their
+DEF and netlist checksums equal those of the stage-by-stage runs), ran the
+sign-off command under the release bars at each level, then the project's own
+checks and the hand-off.
+
+2 tdec_port
+===========
+
+The partition's verdict lines, with the figures line shortened::
+
+    signoff 1.6d: tdec_port (block, asap7)
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  design       14 of 14 items passed, 33 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 68 s
+    PASS  crossings    7 of 7 items passed, 78 s
+    PASS  parasitics   3 of 3 items passed, 146 s
+    PASS  electrical   13 of 13 items passed, 148 s
+    PASS  corners      11 of 11 items passed, 151 s
+    PASS  slack        39 of 39 items passed, 154 s
+    PASS  equiv        5 of 5 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 200 s
+    PASS  routing      6 of 6 items passed, 375 s
+    PASS  drc          3 of 3 items passed, 509 s
+    PASS  rtl          5 of 5 items passed, 521 s
+    PASS  exceptions   3 of 3 items passed, 1054 s
+    PASS  constrained  19 of 19 items passed, 1054 s
+    PASS  clocks       16 of 16 items passed, 1055 s
+    PASS  sdc          22 of 22 items passed, 1058 s
+    PASS  mutants      2 of 2 items passed, 1089 s
+    PASS  power        5 of 5 items passed, 1223 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  gatesim      22 of 22 items passed, 1481 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
+    SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+3 tdec_top
+==========
+
+The top's verdict lines, with the figures line shortened::
+
+    signoff 1.6d: tdec_top (block, asap7)
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  design       14 of 14 items passed, 46 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        30 of 30 items passed, 84 s
+    PASS  crossings    6 of 6 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    FAIL  parasitics   0 of 3 items passed, 207 s
+            fail SS: 4256 of 66114 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: ...]
+            fail TT: 4256 of 66114 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: ...]
+            fail FF: 4256 of 66114 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: ...]
+    FAIL  electrical   12 of 13 items passed, 238 s
+            fail port_buffers: 4240 ports meet logic with no buffer or pad between: lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4235 more [open: tool: ...]
+    PASS  corners      11 of 11 items passed, 238 s
+    PASS  slack        45 of 45 items passed, 238 s
+    PASS  placement    4 of 4 items passed, 242 s
+    PASS  rtl          6 of 6 items passed, 246 s
+    PASS  grid         7 of 7 items passed, 248 s
+    PASS  gatesim      22 of 22 items passed, 365 s
+    PASS  power        19 of 19 items passed, 563 s
+    PASS  macros       15 of 15 items passed, 573 s
+    PASS  routing      6 of 6 items passed, 680 s
+    PASS  ir           2 of 2 items passed, 775 s
+    PASS  mutants      2 of 2 items passed, 855 s
+    PASS  lvs          7 of 7 items passed, 1037 s
+    PASS  drc          3 of 3 items passed, 2341 s
+    PASS  exceptions   3 of 3 items passed, 4455 s
+    PASS  clocks       10 of 10 items passed, 4455 s
+    PASS  constrained  19 of 19 items passed, 4461 s
+    PASS  sdc          36 of 36 items passed, 4465 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_blocks_per_cycle=16 synth_cells=22812 die_area_um2=1.4393e+05 cell_area_um2=6464.5 power_mw=436.22 setup_slack_ns=0.032878 hold_slack_ns=0.007099
+    SIGNOFF FAIL tdec_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The two failing items are the 'tool:' rows on the lane pins that abut the
+partitions, which the release bars do not let stand. Every other check
+passes, and the record agrees with R27's whole run, which read SIGNOFF OPEN
+with 27 checks passed and those two open.
+
+4 Project checks and hand-off
+=============================
+
+The project's checks and the hand-off ended as follows (chain lines left
+out)::
+
+    FLOORPLAN CHECK PASS
+    FLOORPLAN CHECK PASS
+    PASS  16 lanes measured at SS
+    PASS  16 lanes measured at FF
+    PASS  16 lanes at SS and FF
+    PASS  core_clk insertion SS        495.2 ps, limit 595 ps
+    PASS  core_clk skew SS             76.2 ps over 65172 registers, limit 100 ps
+    PASS  flat setup SS                WNS 1.0 ps, TNS 0.0 ps
+    PASS  flat hold SS                 WNS 33.3 ps, TNS 0.0 ps
+    PASS  all passed
+    PASS  core_clk insertion FF        315.8 ps, limit 595 ps
+    PASS  core_clk skew FF             59.3 ps over 65172 registers, limit 100 ps
+    PASS  flat hold FF                 WNS 9.7 ps, TNS 0.0 ps
+    PASS  all passed
+    PASS  SLVT share tdec_port         0.0% of 39378 cells, limit 25%
+    PASS  all passed
+    PASS  SLVT share tdec_top          0.0% of 55254 cells, limit 25%
+    PASS  all passed
+    PASS  2 chains traced in tdec_port, 11091 flops
+    PASS  16 chains traced in tdec_top, 95010 flops
+    PASS  2 chains shifted
+    PASS  16 chains shifted
+    PASS  204 cycles sampled from the end of reset, 0 with an unknown control output, reply of 2 words
+    PASS  4262 top lane nets, 532 partition lane pins, 0 faults
+    PASS  tdec_port netlist and parasitics written to build/handoff/tdec_port
+    PASS  tdec_top netlist and parasitics written to build/handoff/tdec_top
+    PASS  build/handoff/tdec_port/tdec_port_func.sdc written
+    PASS  build/handoff/tdec_port/tdec_port_shift.sdc written
+    PASS  build/handoff/tdec_top/tdec_top_func.sdc written
+    PASS  build/handoff/tdec_top/tdec_top_shift.sdc written
+    PASS  tdec_port func read back from build/handoff/tdec_port
+    PASS  tdec_port shift read back from build/handoff/tdec_port
+    PASS  tdec_top func read back from build/handoff/tdec_top
+    PASS  tdec_top shift read back from build/handoff/tdec_top
+
+``make signoff`` ended with a non-zero status, from the top's sign-off under
+the release bars alone.
