@@ -20,19 +20,21 @@ and leaves a third of the M7 tracks to the chip.
 
 What is seen at the ports and registers is given in the Chixoy-TDEC
 interface, and the sizes, clock trees and power grid are derived in the
-Chixoy-TDEC specification. **The block is not signed off**, and section 11
-lists what is open.
+Chixoy-TDEC specification. The partition is signed off. The top passes every
+check of the sign-off command but two that the command cannot judge on the
+abutted lane pins, so **the block is not signed off** under the release bars,
+and section 11 lists what is open.
 
 2 Outline
 =========
 
 The block keeps the area of the outline frozen with the RTL and is twice as
 tall as wide, as the Chixoy-TDEC specification derives in section 8.1. The
-outline handed off (the top's run R22 on the partition's run P4) is listed in
+outline handed off (the top's run R27 on the partition's run P4) is listed in
 the following table, with the positions derived from the floorplan script.
 
 ==================================  ==========================
-Figure                              R22 on P4
+Figure                              R27 on P4
 ==================================  ==========================
 block width                         267.840 um
 block height                        537.384 um
@@ -107,7 +109,7 @@ pitch of one layer, which follows from the outline, is listed in the following
 table.
 
 =====================================  ==================
-Pins                                   R22 on P4
+Pins                                   R27 on P4
 =====================================  ==================
 lane pins, M4 or M6                    0.204 um
 mapper pins, M4 or M6                  0.200 um
@@ -211,21 +213,21 @@ parasitics.
 ==================================  ===============  ==============================  ==================
 Figure                              Limit            Measured                        Run
 ==================================  ===============  ==============================  ==================
-core_clk insertion to the           at most 595 ps   430.0 to 456.1 ps at SS         flat timing, R24
+core_clk insertion to the           at most 595 ps   445.8 to 482.7 ps at SS         flat timing, R27
 partition registers                                                                  on P4
-core_clk insertion to the top's     at most 595 ps   391.4 to 445.6 ps at SS         flat timing, R24
+core_clk insertion to the top's     at most 595 ps   419.0 to 495.2 ps at SS         flat timing, R27
 registers                                                                            on P4
-core_clk skew across both levels    at most 100 ps   64.7 ps at SS, 44.2 ps at FF    flat timing, R24
+core_clk skew across both levels    at most 100 ps   76.2 ps at SS, 59.3 ps at FF    flat timing, R27
                                                                                      on P4
 core_clk insertion inside the                        213 ps at SS, skew 69 ps        P4
 partition
 lane insertion from the pin         at most 350 ps   160 / 159 ps SS, 91 / 93 FF     per-lane report
 lane skew at the capture flops      at most 80 ps    2.1 to 4.3 ps                   per-lane report
-setup at SS                         at least 0 ps    +37.3 ps partition, +28.9 ps    P4, R24
-                                                     top, flat +9.9 ps
-hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R24
-                                                     +9.4 ps top, flat +33.3 (SS)
-                                                     and +10.1 ps (FF)
+setup at SS                         at least 0 ps    +37.3 ps partition, +32.9 ps    P4, R27
+                                                     top, flat +1.0 ps
+hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R27
+                                                     +7.1 ps top (shift, FF), flat
+                                                     +33.3 (SS) and +9.7 ps (FF)
 ==================================  ===============  ==============================  ==================
 
 5 Power
@@ -259,9 +261,10 @@ partitions' M6 supply pins, the register files and the top's own cells, and 1%
 to each partition, from its M6 pins to its cells. The two shares add along the
 path to a partition's cells. The chip's grid must therefore bring VDD and VSS
 to every M7 strap, and its own drop down to the straps is part of the chip's
-budget, not the block's. The analysis takes the register files at 2 mW for
-each of the sixteen 32x46 and 4 mW for each of the four 128x64 macros, and the
-cells at the activity of the workload run.
+budget, not the block's. The analysis takes every cell and register file at
+the power that the workload run gives it on the final netlist, which is
+about 7.9 mW for each upper 32x46 register file, and each partition at the
+power of its own sign-off run.
 
 5.3 Power figures
 -----------------
@@ -271,10 +274,9 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      2.02% VDD, 2.00% VSS,         R24
-                                                   **missed**
+static drop in the top             at most 2%      1.78% VDD, 1.79% VSS          R27
 static drop in a partition         at most 1%      0.53%                         P4
-power of the block                                 435.5 mW                      R24
+power of the block                                 436.2 mW                      R27
 power of one partition                             31.4 mW                       P4
 =================================  ==============  ============================  ==============
 
@@ -405,20 +407,16 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           partition SIGNOFF PASS. Top: 26 checks pass,           P4, R24
-                           electrical fails on slew, and ir and parasitics
-                           are open.
-top slew                   four pins up to 363 ps against 320 ps at SS on the     R24
-                           scan_mode net, which case analysis holds constant in
-                           both modes, so the layout's repair never saw it
-top IR drop                2.02% (VDD) and 2.00% (VSS) against 2%, at the         R24
-                           upper 32x46 register file of a port, fed over M6
-                           from M7 straps 9.6 um apart. Three attempts took it
-                           from 5.48% (section 5.3).
-abutted lane pins          sign-off cannot see the partition's port buffer        R24
+sign-off verdict           partition SIGNOFF PASS. Top SIGNOFF OPEN: 27 checks    P4, R27,
+                           pass and two items stay open on the abutted lane       release run
+                           pins, so the top fails the release bars.
+abutted lane pins          sign-off cannot see the partition's port buffer        R27
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
+thin margins               flat setup +1.0 ps (reset synchronizer to              R27
+                           cfg_out_valid, SS), partition hold +5.2 ps and top
+                           hold +7.1 ps (both shift, FF)
 block views                no Liberty view of the whole block (section 10)        none
 marker format              the marker profiles are this block's own, not the      none
                            IEEE 802.3 alignment marker format, and the Clause
@@ -429,6 +427,4 @@ design limits              lane skew below one period (section 4.3), lane clocks
                            that meet pairs in flight and do not relock a
                            channel (section 8), and three mutants that survive,
                            which no port shows
-clean rebuild              one ``make signoff`` from a clean checkout has not     none
-                           been run at the hand-off commit
 =========================  =====================================================  ==============

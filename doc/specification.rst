@@ -465,10 +465,11 @@ that seven pairs cross every 16.8 um tall register file at the same height.
 With M6 at 5.4 um the upper register file of each port dropped 2.34% (run
 R19). At 2.7 um (R22) the straps fell at a different height in each port,
 and the files crossed by six VDD straps dropped 2.02% against 1.79% for
-those crossed by seven. At 2.64 um every file drops 1.78% (R27). A second M7
-pair in the free gaps of the reserve crowded the mouth of the channel
-between ports 1 and 2 with router markers twice (R23, R25). The top's straps
-stop 1.08 um short of each partition, clear of its M5 and M6 pins.
+those crossed by seven. At 2.64 um the worst file drops 1.78% on VDD and
+1.79% on VSS (R27). A second M7 pair in the free gaps of the reserve crowded
+the mouth of the channel between ports 1 and 2 with router markers twice
+(R23, R25). The top's straps stop 1.08 um short of each partition, clear of
+its M5 and M6 pins.
 
 The static IR-drop limit of 3% is shared as 1% inside a partition and 2% in
 the top, because the two drops add along the path from the top's M7 straps
