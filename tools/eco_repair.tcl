@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl : the router's repair with margins, for ECO stages
+# eco_repair.tcl : the router's repair with margins, for the top's stages
 # ============================================================================
 
 # Repair of setup, hold, slew and load on extracted wires of a routed
@@ -14,4 +14,11 @@ proc routed_repair_margins {setup_margin hold_margin slew_margin top_layer time_
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]]
     if {$every_gain} { lappend options -all_gains }
     repair_routed_timing {*}$options
+}
+
+# Hold repair that pads only the ends missing the margin, and keeps nothing
+# in hand at ends that meet it narrowly; the top's tree stage uses it on the
+# placement's estimate
+proc missed_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
 }
