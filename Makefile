@@ -18,7 +18,7 @@ TOP_SDC  ?= constraints/tdec_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 
 COMMON   := flow/settings.tcl flow/common.tcl tools/router.tcl
-TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl flow/tdec_top/common.tcl
+TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl flow/tdec_top/common.tcl tools/eco_repair.tcl
 
 .PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \
@@ -499,6 +499,22 @@ $(CHECKS)/lanes/top_%.txt: FORCE
 	@CORNER=$* DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(call partition_view,$*) \
 	SPEF=$(call parasitics,$(TOP_SIGNED),$*) FIGURES=$@ \
 	$(call timer,scripts/lane_entry.tcl,$(@D)/top_$*.log); $(call verdict,$(@D)/top_$*.log,^lane )
+
+# The top's hold cells by the endpoint class that they pad, with the slack
+# that each endpoint would have without them and the clock arrivals at
+# launch and capture. A report for the run records, not a check; it fails
+# when its database or settings are missing. HOLD_PARASITICS=placement
+# reads a placed stage on the placement's estimate.
+HOLD_DATABASE   ?= $(TOP)/eco.odb
+HOLD_PARASITICS ?= extracted
+
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(CHECKS)/hold
+	@SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ENV) DATABASE=$(HOLD_DATABASE) PARASITICS=$(HOLD_PARASITICS) \
+	FIGURES=$(CHECKS)/hold/hold_cells.txt \
+	$(call timer,scripts/hold_cells.tcl,$(CHECKS)/hold/hold_cells.log); \
+	status=$$?; grep -E '^(FAIL|hold_cells)' $(CHECKS)/hold/hold_cells.log; exit $$status
 
 # core_clk across the hierarchy and flat slack, one corner a session
 check-flat: $(foreach corner,$(CORNERS),check-flat-$(corner))
