@@ -87,10 +87,23 @@ set_output_delay {*}$core -max 420 $map_outputs
 set cfg_inputs  [get_ports {cfg_in_data* cfg_in_valid cfg_in_last cfg_out_ready}]
 set cfg_outputs [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_last}]
 
+# The chip's 380 ps count from the mean clock arrival at all of the block's
+# registers, partitions' included, with the chip's capture edge taken early
+# (specification, section "Reference of the port budgets"). Here a top
+# register near the mean stands for it, and sign-off's timer takes that
+# register's late arrival as the capture edge of an output's setup check:
+# on R27's cfg_out_valid that read +54.8 ps where flat timing, which takes
+# the early arrival, read +1.0 ps. The late and early arrivals of a register
+# of the top's tree lie about a tenth of its latency apart, 63 ps at SS on
+# R27, so the stream's output budgets are 60 ps harder at the top. Inputs
+# count from the reference's late arrival in both analyses and agree
+# (cfg_out_ready: +56.9 ps at the top, +55.3 ps flat), so they keep 380 ps.
+set output_reference_spread 60
+
 set_input_delay  {*}$core -min   0 $cfg_inputs
 set_input_delay  {*}$core -max 380 $cfg_inputs
 set_output_delay {*}$core -min   0 $cfg_outputs
-set_output_delay {*}$core -max 380 $cfg_outputs
+set_output_delay {*}$core -max [expr {380 + $output_reference_spread}] $cfg_outputs
 
 # ----------------------------------------------------------------------------
 # Scan pins, south edge

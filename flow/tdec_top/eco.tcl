@@ -21,6 +21,8 @@ file delete $report_dir/eco_before_summary.txt
 
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $rules
+reread_mode_budgets
+defer_partition_hold
 report_scenes eco_before
 
 set masters {}

@@ -32,6 +32,7 @@ write_verilog $build_dir/final.v
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_port_budgets
 report_stage final
 report_clock_hierarchy final
 

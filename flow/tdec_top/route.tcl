@@ -28,16 +28,19 @@ set_global_routing_layer_adjustment M2-M7 $top_routing_adjustment
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+reread_port_budgets
 report_stage groute_before_repair
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Hold waits for extracted wires: global routes put the register tree 55 ps
+# late at FF, and the repair here added 10,168 hold cells to R27 on paths
+# that met without them
 global_route -start_incremental
 repair_design -case_ports -slew_margin $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
-repair_top_hold $top_hold_margin $top_partition_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 
@@ -77,6 +80,8 @@ if {$markers > 0} {
 # Slew and load are mended here too, within the rounds that the router can
 # undo: repaired after routing in the ECO, their buffers were legalized far
 # from their drivers in the 81% full top, and setup fell to -117.7 ps.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+reread_port_budgets
 unset_dont_use $hold_cells
 routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 6
 set_dont_use $hold_cells

@@ -67,15 +67,21 @@ set top_setup_margin  10
 # put pins that the router saw under 320 ps up to 325 ps
 set top_slew_margin   15
 
-# Hold is repaired in func alone. Shift times the same input paths against
-# scan_clk's mean arrival, which at FF left them 3 ps short of a 10 ps
-# margin, so the margin is 15 ps.
-set top_hold_margin   15
+# Hold is repaired in func after the tree, on the placement's estimate, only
+# where it misses. Every path, partition inputs too, then keeps 7 ps on
+# extracted wires after detailed routing, and the ECO keeps 7 ps in both
+# modes, so that 5 ps survives the sign-off's extraction. A margin of 15 ps
+# on the estimates (R27) was set for a few shift-mode input paths and
+# padded every functional path for them.
+set top_hold_margin        0
+set top_routed_hold_margin 7
 
-# Paths into the partitions, and every path on extracted wires, keep 7 ps
-# so that 5 ps survives the sign-off's extraction
-set top_partition_hold_margin 7
-set top_routed_hold_margin    7
+# The register files' clock taps lie this far ahead of their nearest leaf's
+# input at SS, so that they are clocked before the registers that launch
+# their inputs (cts.tcl)
+set memory_clock_advance 90
+# and the reset synchronizer's, so that it launches at about the mean
+set reset_clock_advance  50
 
 # The partitions' east pins already take every second M4 and M6 track at
 # the spine's west side, so the top routes with no further reduction
