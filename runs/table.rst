@@ -55,6 +55,8 @@ R24  ECO on R22, whole s-off     +35.8      0        +9.7     4         0      4
 R25  detailed route              -61.9      -144     +11.8    4         27     50,939  one more M7 pair over the upper files, stopped
 R26  ECO on final, trial s-off   +0.8       0        +10.3    4         0      54,101  M6 at 2.64 um; ir 1.78%, shift hold -3.1 ps
 R27  ECO on R26, whole s-off     +21.8      0        +13.3    4         0      54,243  scan_in hold cells, every gain; see record
+R28  ECO on final               +24.5      0        +9.3     4         0      45,024  hold on extracted wires; 5,473 hold cells
+R29  ECO on final, whole s-off  +27.5      0        +13.0    4         0      44,576  budgets' register picked on wires; 4,075 hold
 ===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release run, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
