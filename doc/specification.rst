@@ -238,6 +238,20 @@ system-synchronous and are written against the mean arrival of ``core_clk`` at
 their registers. The scan pins carry no data in func mode and are constrained
 only so that no endpoint is left open.
 
+7.1 Reference of the port budgets
+---------------------------------
+
+The chip's mapper and configuration budgets count from the mean arrival of
+``core_clk`` at all of the block's registers, the partitions' included, with
+the chip's capture edge of an output taken early. Flat timing times them so.
+The top's own SDC stands for the mean with one of its registers, and the
+sign-off timer takes that register's late arrival as an output's capture
+edge, which on R27 read outputs 51 to 55 ps kinder than flat timing at SS
+(record "Top: hold cells and flat timing", section 5). The configuration
+outputs' setup budgets at the top are therefore 60 ps harder (0.440 ns), and
+the hand-off SDC carries them. The map outputs keep 0.420 ns, and flat timing
+is their figure for the chip. Inputs agree in both analyses.
+
 The partition's budgets follow from the top's and from the floorplan. They are
 listed in the following table.
 
