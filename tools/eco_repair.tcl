@@ -7,8 +7,10 @@
 # that each round needs and any losing round undone. The slew margin is in
 # percent, and case-analysed port nets are repaired too. With every_gain set,
 # a round is routed for any gain in slack, not only for 0.2% of the period.
+# Hold is padded only at the ends that miss the margin.
 proc routed_repair_margins {setup_margin hold_margin slew_margin top_layer time_limit rounds {every_gain 0}} {
     set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args [list -hold_missed_only] \
         -design_args [list -slew_margin $slew_margin -case_ports] \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]]
@@ -18,7 +20,7 @@ proc routed_repair_margins {setup_margin hold_margin slew_margin top_layer time_
 
 # Hold repair that pads only the ends missing the margin, and keeps nothing
 # in hand at ends that meet it narrowly; the top's tree stage uses it on the
-# placement's estimate
+# placement's estimate, and the ECO on extracted wires
 proc missed_hold_repair {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
