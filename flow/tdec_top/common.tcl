@@ -7,8 +7,9 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../../tools/eco_repair.tcl
 
 # Hold is repaired once on the placement's estimate, after the tree, only
-# where it misses, and then on extracted wires after detailed routing to
-# the sign-off margin. The estimates before routing put the register tree
+# where it misses, and then on extracted wires after detailed routing and
+# in the ECO, where it misses the sign-off margin. Setup repair sets hold
+# aside (repair_top_setup). The estimates before routing put the register tree
 # late against the partitions' clock pins at FF, by about 20 ps on the
 # placement and 55 ps on global routes, so a margin kept there padded paths
 # that met: in R27, 12,000 of the top's 15,113 hold cells sat on map outputs
@@ -33,6 +34,42 @@ proc reread_mode_budgets {} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+}
+
+# Setup repair with hold set aside. The repair also pads hold that it finds
+# short, with plain buffers while the delay cells are barred; on the global
+# routes of R29 it added 1,677 such buffers at FF on partition outputs and
+# scan inputs that the estimate put 28 ps short, and 197 on the placement.
+# Hold is repaired on its own, on the placement where it misses and then on
+# extracted wires.
+proc repair_top_setup {margin} {
+    set clocks [all_clocks]
+    set_false_path -hold -from $clocks -to $clocks
+    repair_timing -setup -setup_margin $margin
+    unset_path_exceptions -hold -from $clocks -to $clocks
+}
+
+# The clock and reset muxes are built from kit cells that repair leaves
+# alone. The placer set a reset bypass inverter 80 um from its mux, and its
+# INVx2 drove that wire with 451 ps of slew at sign-off. Each select
+# inverter is put on its mux before detailed routing, so that the wire that
+# then runs to it is routed and extracted, and the ECO's sizing of nets held
+# by case analysis sees it. Moved in the ECO after extraction (R30), the
+# clock mux's inverter left a 145 um input wire behind a BUFx2 that no check
+# saw (370 ps at sign-off).
+proc place_select_inverters {} {
+    set relocated {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {\.u_(bypass|select)_inv$} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            $inst setLocation $x $y
+            lappend relocated [$inst getName]
+        }
+    }
+    return $relocated
 }
 
 proc repair_top_hold {margin} {

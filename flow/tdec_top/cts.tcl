@@ -241,7 +241,7 @@ report_stage cts_tree
 # ----------------------------------------------------------------------------
 
 repair_design -case_ports
-repair_timing -setup -setup_margin $top_setup_margin
+repair_top_setup $top_setup_margin
 detailed_placement
 
 estimate_parasitics -placement

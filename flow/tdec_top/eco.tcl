@@ -62,25 +62,9 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $buffered port buffers put back"
 
-# ----------------------------------------------------------------------------
-# Select inverters beside their muxes
-# ----------------------------------------------------------------------------
-
-# The clock and reset muxes are built from kit cells that repair leaves
-# alone. The placer set a reset bypass inverter 80 um from its mux, and its
-# INVx2 drove that wire with 451 ps of slew at sign-off.
+# The select inverters stand on their muxes since the route stage
+# (place_select_inverters), so nothing is moved here
 set relocated {}
-foreach inst [$block getInsts] {
-    if {![regexp {\.u_(bypass|select)_inv$} [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        $inst setLocation $x $y
-        lappend relocated [$inst getName]
-    }
-}
-puts "eco: [llength $relocated] select inverters moved to their muxes"
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -105,10 +89,11 @@ foreach cell [get_cells scan_in_delay_*] {
 
 # Shift times rst_n against the reset synchronizer's removal and the cfg_in
 # inputs against scan_clk, which the func-only repair of the earlier stages
-# never saw
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $top_routed_hold_margin
-set_dont_use $hold_cells
+# never saw. Only ends that miss the margin are padded: R29's plain repair
+# here kept about 35 ps in hand at every end that met narrowly and added
+# 2,319 cells for 44 ends that missed, 1,541 of them on map outputs that
+# met by 13 ps or more.
+repair_top_hold $top_routed_hold_margin
 
 # ----------------------------------------------------------------------------
 # Slew on extracted wires

@@ -40,7 +40,8 @@ report_stage groute_before_repair
 # that met without them
 global_route -start_incremental
 repair_design -case_ports -slew_margin $top_slew_margin
-repair_timing -setup -setup_margin $top_setup_margin
+repair_top_setup $top_setup_margin
+puts "route: [llength [place_select_inverters]] select inverters moved to their muxes"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 
@@ -83,7 +84,7 @@ if {$markers > 0} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 reread_port_budgets
 unset_dont_use $hold_cells
-routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 6
+routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 6 1
 set_dont_use $hold_cells
 set markers [route_markers]
 

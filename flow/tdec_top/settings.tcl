@@ -67,14 +67,15 @@ set top_setup_margin  10
 # put pins that the router saw under 320 ps up to 325 ps
 set top_slew_margin   15
 
-# Hold is repaired in func after the tree, on the placement's estimate, only
-# where it misses. Every path, partition inputs too, then keeps 7 ps on
-# extracted wires after detailed routing, and the ECO keeps 7 ps in both
-# modes, so that 5 ps survives the sign-off's extraction. A margin of 15 ps
-# on the estimates (R27) was set for a few shift-mode input paths and
-# padded every functional path for them.
+# Hold is repaired after the tree on the placement's estimate, only where it
+# misses, and then on extracted wires after detailed routing and in the
+# ECO in both modes, again only at the ends that miss the margin. The
+# routed margin is the gap between the router's extraction and sign-off's:
+# on R30 sign-off read top register ends up to 10.2 ps short of the router
+# (90% of them within 3.7 ps), most behind the spine's late leaves, so
+# 16 ps keeps 5 ps at sign-off. With 7 ps, sign-off read -1.0 ps.
 set top_hold_margin        0
-set top_routed_hold_margin 7
+set top_routed_hold_margin 16
 
 # The register files' clock taps lie this far ahead of their nearest leaf's
 # input at SS, so that they are clocked before the registers that launch
