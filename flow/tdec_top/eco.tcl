@@ -62,6 +62,34 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $buffered port buffers put back"
 
+# ----------------------------------------------------------------------------
+# Delay on the mapper's ready inputs
+# ----------------------------------------------------------------------------
+
+# map{p}_ready runs from its port buffer into the partition's skid buffer
+# registers, whose hold the partition pads against its own budget and which
+# the top's repair leaves to it. Flat timing reads these paths up to 18 ps
+# worse than the top's view of the partition: on R31 map6_ready met hold by
+# 4.9 ps at FF flat and by 23.4 ps at the top. Each ready input therefore
+# gets one buffer at its partition pin, which drives the pin's 8 fF: the top
+# read their setup at +47.4 ps or more at SS, and a BUFx12f there costs
+# about 23 ps of it (an HB1xp67 cost 105 ps, a BUFx2 50 ps, a BUFx4f
+# 29 ps, which left the top's setup at +19.2 ps); flat hold at FF then
+# rose to +8.0 ps, where a partition output into the spine is the worst.
+foreach name $partition_names {
+    if {![regexp {^u_port(\d+)$} $name -> index]} continue
+    set iterm [[$block findInst $name] findITerm map_ready]
+    set box [$iterm getBBox]
+    insert_buffer -load_pins [get_pins $name/map_ready] \
+        -buffer_cell BUFx12f_ASAP7_75t_L \
+        -buffer_name map_ready_delay_$index \
+        -net_name map_ready_delayed_$index \
+        -location [list [expr {double([$box xMax]) / $dbu + 2.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
+set ready_delays [get_cells map_ready_delay_*]
+set_dont_touch $ready_delays
+puts "eco: [llength $ready_delays] delay cells on the ready inputs"
+
 # The select inverters stand on their muxes since the route stage
 # (place_select_inverters), so nothing is moved here
 set relocated {}
