@@ -30,11 +30,11 @@ and section 11 lists what is open.
 
 The block keeps the area of the outline frozen with the RTL and is twice as
 tall as wide, as the Chixoy-TDEC specification derives in section 8.1. The
-outline handed off (the top's run R27 on the partition's run P4) is listed in
+outline handed off (the top's run R31 on the partition's run P4) is listed in
 the following table, with the positions derived from the floorplan script.
 
 ==================================  ==========================
-Figure                              R27 on P4
+Figure                              R31 on P4
 ==================================  ==========================
 block width                         267.840 um
 block height                        537.384 um
@@ -109,7 +109,7 @@ pitch of one layer, which follows from the outline, is listed in the following
 table.
 
 =====================================  ==================
-Pins                                   R27 on P4
+Pins                                   R31 on P4
 =====================================  ==================
 lane pins, M4 or M6                    0.204 um
 mapper pins, M4 or M6                  0.200 um
@@ -194,6 +194,18 @@ scan_in/out   func   mean core_clk arrival           0 to 0.100 ns    0 to 0.100
 every port    shift  mean scan_clk arrival           0 to 3.0 ns      0 to 3.0 ns
 ============  =====  ==============================  ===============  ===============
 
+The mean arrival is that of ``core_clk`` at all of the block's registers,
+the partitions' included, and the chip's capture edge of an output is taken
+at its early arrival, as flat timing takes it (Chixoy-TDEC specification,
+section 7.1). The top's own SDC stands for the mean with one of its
+registers, whose late arrival the sign-off timer takes as an output's
+capture edge; on R27 that read the outputs 51 to 55 ps kinder than flat
+timing at SS. The top's SDC, and with it the hand-off SDC, therefore gives the
+configuration outputs (``cfg_in_ready`` and ``cfg_out_*``) a maximum output
+delay of 0.440 ns, 60 ps more than the chip's 0.380 ns. The ``map{p}_*`` outputs keep 0.420 ns there, and flat
+timing is their figure for the chip (section 4.5). Inputs count alike in
+both analyses.
+
 ``map{p}_ready`` is not registered at the partition, because a registered
 ready would lose one beat and repeat the next. Its 420 ps therefore cover the
 path into the partition up to the skid buffer's registers and clock gates.
@@ -213,21 +225,21 @@ parasitics.
 ==================================  ===============  ==============================  ==================
 Figure                              Limit            Measured                        Run
 ==================================  ===============  ==============================  ==================
-core_clk insertion to the           at most 595 ps   445.8 to 482.7 ps at SS         flat timing, R27
+core_clk insertion to the           at most 595 ps   452.4 to 500.4 ps at SS         flat timing, R31
 partition registers                                                                  on P4
-core_clk insertion to the top's     at most 595 ps   419.0 to 495.2 ps at SS         flat timing, R27
+core_clk insertion to the top's     at most 595 ps   438.7 to 525.2 ps at SS         flat timing, R31
 registers                                                                            on P4
-core_clk skew across both levels    at most 100 ps   76.2 ps at SS, 59.3 ps at FF    flat timing, R27
+core_clk skew across both levels    at most 100 ps   86.5 ps at SS, 68.4 ps at FF    flat timing, R31
                                                                                      on P4
 core_clk insertion inside the                        213 ps at SS, skew 69 ps        P4
 partition
 lane insertion from the pin         at most 350 ps   160 / 159 ps SS, 91 / 93 FF     per-lane report
 lane skew at the capture flops      at most 80 ps    2.1 to 4.3 ps                   per-lane report
-setup at SS                         at least 0 ps    +37.3 ps partition, +32.9 ps    P4, R27
-                                                     top, flat +1.0 ps
-hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R27
-                                                     +7.1 ps top (shift, FF), flat
-                                                     +33.3 (SS) and +9.7 ps (FF)
+setup at SS                         at least 0 ps    +37.3 ps partition, +27.8 ps    P4, R31
+                                                     top, flat +31.0 ps
+hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R31
+                                                     +9.0 ps top, flat +33.3 (SS)
+                                                     and +8.0 ps (FF)
 ==================================  ===============  ==============================  ==================
 
 5 Power
@@ -407,16 +419,17 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           partition SIGNOFF PASS. Top SIGNOFF OPEN: 27 checks    P4, R27,
+sign-off verdict           partition SIGNOFF PASS. Top SIGNOFF OPEN: 27 checks    P4, R31,
                            pass and two items stay open on the abutted lane       release run
                            pins, so the top fails the release bars.
-abutted lane pins          sign-off cannot see the partition's port buffer        R27
+abutted lane pins          sign-off cannot see the partition's port buffer        R31
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-thin margins               flat setup +1.0 ps (reset synchronizer to              R27
-                           cfg_out_valid, SS), partition hold +5.2 ps and top
-                           hold +7.1 ps (both shift, FF)
+thin margin                partition hold +5.2 ps (shift, FF)                     P4
+map outputs at the top     the top's own setup reads the map outputs about 51 ps  R27
+                           kinder than flat timing (section 4.4); flat timing
+                           is their figure
 block views                no Liberty view of the whole block (section 10)        none
 marker format              the marker profiles are this block's own, not the      none
                            IEEE 802.3 alignment marker format, and the Clause

@@ -555,25 +555,29 @@ synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
 the estimate of 25,000 cells is corrected to about 33,000.
 
 The placed cells of both levels are listed by kind in the following table,
-from partition run P4 and the top's run R27 after its ECO (``scripts/cell_kinds.tcl``).
-Taps and fill are left out of the totals.
+from partition run P4 and the top's runs R31 (release 1.1) and R27 (release
+1.0) after their ECO (``scripts/cell_kinds.tcl``). Taps and fill are left out
+of the totals. A hold cell is a delay cell that the hold repair named; the
+repair's plain buffers count as port buffers on a port's net and as logic
+elsewhere (22 in R31, 1,228 in R27).
 
-==================  ==================  ==================
-Kind                tdec_port (P4)      tdec_top own (R27)
-==================  ==================  ==================
-logic               21,934              19,459
-registers           11,123              6,300
-port buffers        1,342               1,690
-repeaters           2,694               12,291
-hold cells          1,950               15,113
-clock tree          335                 401
-total placed        39,378              55,254
-==================  ==================  ==================
+==================  ==================  ==================  ==================
+Kind                tdec_port (P4)      tdec_top own (R31)  tdec_top own (R27)
+==================  ==================  ==================  ==================
+logic               21,934              18,737              19,459
+registers           11,123              6,300               6,300
+port buffers        1,342               4,348               1,690
+repeaters           2,694               8,867               12,291
+hold cells          1,950               2,210               15,113
+clock tree          335                 283                 401
+total placed        39,378              40,745              55,254
+==================  ==================  ==================  ==================
 
-The block holds 8 x 39,378 + 55,254 = 370,278 placed cells, against the
-statement's estimate of about 215,000 (eight partitions of 25,000 and 15,000
-in the top). The planned size is corrected to about 39,000 placed cells a
-partition and 55,000 in the top, for these reasons:
+The block holds 8 x 39,378 + 40,745 = 355,769 placed cells in release 1.1
+(370,278 in release 1.0), against the statement's estimate of about 215,000
+(eight partitions of 25,000 and 15,000 in the top). The planned size is
+corrected to about 39,000 placed cells a partition and 41,000 in the top, for
+these reasons:
 
 * FIFO depth 6, which the reuse time above sets, and the second holding word
   of each lane, which bring the lane front end to about 4,800 flops and a
@@ -582,8 +586,11 @@ partition and 55,000 in the top, for these reasons:
 * repair and repeaters on the spine, where context, sweep and status wires
   run up to 500 um, and the output buffers of the 4,304 mapper output pins,
 * hold cells, about 1,950 in a partition (half of them on the lane inputs,
-  section 9.2) and about 15,100 in the top, on the register files' inputs
-  and on top paths whose clock spreads by about 70 ps.
+  section 9.2) and about 2,200 in the top, most on output ports and on
+  partition outputs into top registers, which are clocked about 174 ps
+  after the partition's clock pin at FF (records "Top: hold cells and flat
+  timing" and "Top: hold repaired where it misses"; release 1.0 held
+  15,113, repaired on estimates that put the top's register tree late).
 
 The top's placed count is a figure of the layout and no limit; the locked
 limits bound the synthesized counts only.

@@ -14,17 +14,17 @@ tdec_port,synth_cells,33036
 tdec_port,timed_endpoints,45805
 tdec_port,wire_length_um,376625
 tdec_top,bench_blocks_per_cycle,16
-tdec_top,cell_area_um2,5762.12
+tdec_top,cell_area_um2,5469.13
 tdec_top,core_area_um2,143042
 tdec_top,die_area_um2,143933
 tdec_top,die_aspect,2.00636
 tdec_top,excepted_endpoints,54
 tdec_top,exceptions,9
-tdec_top,hold_slack_ns,0.01222
+tdec_top,hold_slack_ns,0.009007
 tdec_top,max_delays_ns,0.941
 tdec_top,period_ns,0.941
-tdec_top,power_mw,434.376
-tdec_top,setup_slack_ns,0.026035
+tdec_top,power_mw,433.971
+tdec_top,setup_slack_ns,0.02779
 tdec_top,synth_cells,23273
 tdec_top,timed_endpoints,37341
-tdec_top,wire_length_um,624026
+tdec_top,wire_length_um,618540

@@ -31,33 +31,37 @@ The runs of the top are listed in the following table, with the flow's own
 figures on extracted wires for R13 to R16 and at the named stage before
 that. Cells are the top's own.
 
-===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
-Run  Stage                       Setup WNS  TNS      Hold     Overflow  DRC    Cells   Result
-===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
-R1   tree, one call              -469.8     -36,784  -576.8   n/a       n/a    46,336  top registers 500 ps behind the partition pins
-R3   tree, two calls             +0.7       0        +10.1    n/a       n/a    39,959  register tree first, trunk balanced behind the mux
-R4   global route, 0.25          n/a        n/a      n/a      4,059     n/a    n/a     stopped before repair
-R6   detailed route start        +25.3      0        +10.4    4         n/a    42,000  2,896 pins without access point
-R11  detailed route              -44.8      -137     +10.0    0         1,494  49,735  upright counter macros
-R12  detailed route              +10.7      0        +10.1    0         374    48,768  keep-outs at partition pins, macros off M5 tracks
-R13  final, GDS                  -0.2       -0.3     +9.5     0         0      49,678  second detailed route call clears the markers
-R15  final, GDS                  +15.1      0        +12.5    0         0      47,288  repair on extracted wires after detailed route
-R16  final, GDS, whole sign-off  +21.2      0        +15.2    0         0      46,704  hold cell after each scan_in port buffer
-ECO  ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  25 pass, ir (5.48%) and record fail, 3 open
-R17  tree, new outline           -0.0       0        +15.0    n/a       n/a    41,446  trunk 366 ps to the partition pins
-R18  final, GDS, three ECOs      +1.2       0        +13.1    0         0      49,255  LVT tree, macro straps; ECO buffers -117.7 ps
-R19  ECO on final, whole s-off   +10.1      0        +14.8    0         0      49,412  ir 2.34%, slew and a port buffer fail
-R20  final, GDS                  -307.3     -7,745   +8.5     4         51     43,456  M6 straps at 2.7 um full width, stopped
-R21  ECO on final, GDS           +34.8      0        +14.5    4         17     47,798  M6 straps 0.16 um wide; markers at pins
-R22  ECO on final, sign-off      +6.0       0        +9.7     4         0      45,584  straps clear of partitions; ir 2.02%, slack
-R23  detailed route              +0.2       0        +12.2    n/a       135    n/a     second M7 pair in each gap, stopped
-R24  ECO on R22, whole s-off     +35.8      0        +9.7     4         0      45,590  26 pass; slew fails, ir 2.02% open
-R25  detailed route              -61.9      -144     +11.8    4         27     50,939  one more M7 pair over the upper files, stopped
-R26  ECO on final, trial s-off   +0.8       0        +10.3    4         0      54,101  M6 at 2.64 um; ir 1.78%, shift hold -3.1 ps
-R27  ECO on R26, whole s-off     +21.8      0        +13.3    4         0      54,243  scan_in hold cells, every gain; see record
-R28  ECO on final               +24.5      0        +9.3     4         0      45,024  hold on extracted wires; 5,473 hold cells
-R29  ECO on final, whole s-off  +27.5      0        +13.0    4         0      44,576  budgets' register picked on wires; 4,075 hold
-===  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+Run   Stage                       Setup WNS  TNS      Hold     Overflow  DRC    Cells   Result
+====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
+R1    tree, one call              -469.8     -36,784  -576.8   n/a       n/a    46,336  top registers 500 ps behind the partition pins
+R3    tree, two calls             +0.7       0        +10.1    n/a       n/a    39,959  register tree first, trunk balanced behind the mux
+R4    global route, 0.25          n/a        n/a      n/a      4,059     n/a    n/a     stopped before repair
+R6    detailed route start        +25.3      0        +10.4    4         n/a    42,000  2,896 pins without access point
+R11   detailed route              -44.8      -137     +10.0    0         1,494  49,735  upright counter macros
+R12   detailed route              +10.7      0        +10.1    0         374    48,768  keep-outs at partition pins, macros off M5 tracks
+R13   final, GDS                  -0.2       -0.3     +9.5     0         0      49,678  second detailed route call clears the markers
+R15   final, GDS                  +15.1      0        +12.5    0         0      47,288  repair on extracted wires after detailed route
+R16   final, GDS, whole sign-off  +21.2      0        +15.2    0         0      46,704  hold cell after each scan_in port buffer
+ECO   ECO on R16, whole sign-off  +18.5      0        +14.7    0         0      46,808  25 pass, ir (5.48%) and record fail, 3 open
+R17   tree, new outline           -0.0       0        +15.0    n/a       n/a    41,446  trunk 366 ps to the partition pins
+R18   final, GDS, three ECOs      +1.2       0        +13.1    0         0      49,255  LVT tree, macro straps; ECO buffers -117.7 ps
+R19   ECO on final, whole s-off   +10.1      0        +14.8    0         0      49,412  ir 2.34%, slew and a port buffer fail
+R20   final, GDS                  -307.3     -7,745   +8.5     4         51     43,456  M6 straps at 2.7 um full width, stopped
+R21   ECO on final, GDS           +34.8      0        +14.5    4         17     47,798  M6 straps 0.16 um wide; markers at pins
+R22   ECO on final, sign-off      +6.0       0        +9.7     4         0      45,584  straps clear of partitions; ir 2.02%, slack
+R23   detailed route              +0.2       0        +12.2    n/a       135    n/a     second M7 pair in each gap, stopped
+R24   ECO on R22, whole s-off     +35.8      0        +9.7     4         0      45,590  26 pass; slew fails, ir 2.02% open
+R25   detailed route              -61.9      -144     +11.8    4         27     50,939  one more M7 pair over the upper files, stopped
+R26   ECO on final, trial s-off   +0.8       0        +10.3    4         0      54,101  M6 at 2.64 um; ir 1.78%, shift hold -3.1 ps
+R27   ECO on R26, whole s-off     +21.8      0        +13.3    4         0      54,243  scan_in hold cells, every gain; see record
+R28   ECO on final                +24.5      0        +9.3     4         0      45,024  hold on extracted wires; 5,473 hold cells
+R29   ECO on final, whole s-off   +27.5      0        +13.0    4         0      44,576  budgets' register picked on wires; 4,075 hold
+R30   ECO on final                +42.6      0        +7.2     4         0      40,438  hold where it misses, 7 ps; s-off hold +2.6 ps
+R30b  ECO on final                +30.2      0        +7.2     4         0      39,025  no hold on the placement; s-off hold -1.0 ps
+R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      40,745  16 ps on wires, ready buffers; 2,210 hold cells
+R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
+====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release run, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit ba1fb98, rebuilt P4 and R27 bit for bit, and its verdicts

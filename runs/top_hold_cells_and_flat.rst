@@ -31,38 +31,38 @@ The hold cells by endpoint class are listed in the following table, for R24
 (the flow of commit dbda362, rebuilt for this record with the same count as
 its own record), R27 (release 1.0) and R29.
 
-==============================  ======  ======  =====  ======================
-Class                           R24     R27     R29    Scene that asks most
-==============================  ======  ======  =====  ======================
-register file data              1,586   1,723   170    func FF, shift FF
-register file address           114     152     10     func FF, shift FF
-register file enable            26      31      4      func FF, shift FF
-partition input                 8       0       0      func FF
-top register to register        137     255     23     shift FF
-partition output to register    2,081   2,348   1,053  func FF
-input port to register          109     218     129    shift FF
-scan (SI)                       315     575     169    func FF, shift FF
-output port (map, cfg)          2,497   9,811   2,517  func FF
-all hold cells                  6,873   15,113  4,075
-hold cell area, um2             450.9   1,042.3 287.4
-plain buffers named hold*       186     1,228   1,883
-==============================  ======  ======  =====  ======================
+============================  =====  =======  =====  ====================
+Class                         R24    R27      R29    Scene that asks most
+============================  =====  =======  =====  ====================
+register file data            1,586  1,723    170    func FF, shift FF
+register file address         114    152      10     func FF, shift FF
+register file enable          26     31       4      func FF, shift FF
+partition input               8      0        0      func FF
+top register to register      137    255      23     shift FF
+partition output to register  2,081  2,348    1,053  func FF
+input port to register        109    218      129    shift FF
+scan (SI)                     315    575      169    func FF, shift FF
+output port (map, cfg)        2,497  9,811    2,517  func FF
+all hold cells                6,873  15,113   4,075
+hold cell area, um2           450.9  1,042.3  287.4
+plain buffers named hold*     186    1,228    1,883
+============================  =====  =======  =====  ====================
 
 No hold cell in any run was asked for by an SS scene. The endpoints by bare
 slack at func FF are listed in the following table for R27 (from the
 report's histogram, in ps).
 
-==============================  ====  =======  =======  ======  ====  =====  ====
-Class (R27)                     <-40  -40..-20 -20..-10 -10..0  0..7  7..15  >=15
-==============================  ====  =======  =======  ======  ====  =====  ====
-register file data              32    418      240      107     63    24     36
-register file address           2     13       20       28      17    10     20
-top register to register        0     0        0        0       0     4      158
-partition output to register    0     0        0        0       2     27     801
-input port to register          6     42       12       3       3     1      0
-scan (SI)                       0     5        20       42      68    300    31
-output port                     0     0        0        0       0     12     3,816
-==============================  ====  =======  =======  ======  ====  =====  ====
+============================  ====  ========  ========  ======  ====  =====  =====
+Class (R27)                   <-40  -40..-20  -20..-10  -10..0  0..7  7..15  >=15
+============================  ====  ========  ========  ======  ====  =====  =====
+register file data            32    418       240       107     63    24     36
+register file address         2     13        20        28      17    10     20
+top register to register      0     0         0         0       0     4      158
+partition output to register  0     0         0         0       2     27     801
+input port to register        6     42        12        3       3     1      0
+scan (SI)                     0     5         20        42      68    300    31
+output port                   0     0         0         0       0     12     3,816
+============================  ====  ========  ========  ======  ====  =====  =====
 
 Clock arrivals at FF, as the class means of R27 (launch, capture, capture
 less launch): register file pins 243.0, 293.3 and +50.3 ps; partition output
@@ -228,15 +228,15 @@ open. Setup is +26.0 ps at SS, hold +12.2 ps, the worst of both modes at
 every corner. cfg_out_valid reads +200.9 ps at SS against its 440 ps budget.
 The project's flat check on R29 (sign-off's extraction) gives:
 
-=====================================  ==========  ==========
-Figure                                 R27         R29
-=====================================  ==========  ==========
-core_clk insertion, SS                 495.2 ps    526.2 ps
-core_clk skew, SS / FF                 76.2/59.3   87.1/63.5
-flat setup, SS                         +1.0 ps     +26.3 ps
-flat hold, SS / FF                     +33.3/+9.7  +33.3/+10.1
+=====================================  =============  =======================
+Figure                                 R27            R29
+=====================================  =============  =======================
+core_clk insertion, SS                 495.2 ps       526.2 ps
+core_clk skew, SS / FF                 76.2/59.3      87.1/63.5
+flat setup, SS                         +1.0 ps        +26.3 ps
+flat hold, SS / FF                     +33.3/+9.7     +33.3/+10.1
 worst flat setup path                  cfg_out_valid  u_status.resync_count_q
-=====================================  ==========  ==========
+=====================================  =============  =======================
 
 Power at the workload fell from 436.22 to 434.38 mW and the top's cell area
 from 6,464.5 to 5,762.1 um2. The flat insertion rose by 31 ps, since the
@@ -254,3 +254,7 @@ the register tree; it stays under the 570 ps aim.
 * The map outputs' setup at the top reads about 51 ps kinder than flat
   timing (section 5); flat timing is their figure.
 * The 31 ps rise of the flat insertion was not traced tap by tap.
+
+The first two items are traced in the record "Top: hold repaired where it
+misses" (sections 2 and 4): the setup repair's own hold pass and the hold
+repair's padding of ends that met its margin.
