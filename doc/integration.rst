@@ -286,9 +286,9 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      1.78% VDD, 1.79% VSS          R27
+static drop in the top             at most 2%      1.78% VDD, 1.78% VSS          R31
 static drop in a partition         at most 1%      0.53%                         P4
-power of the block                                 436.2 mW                      R27
+power of the block                                 434.0 mW                      R31
 power of one partition                             31.4 mW                       P4
 =================================  ==============  ============================  ==============
 

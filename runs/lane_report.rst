@@ -15,22 +15,22 @@ flops, and the skew across those flops.
 1 Run
 =====
 
-The figures were taken by ``make check-lanes`` at commit ba1fb98. The files
+The figures were taken by ``make check-lanes`` at commit da9f613. The files
 that it read are listed in the following table.
 
 =======================  ==========================================  ============  ================
 Input                    File                                        SHA-256       Modified, UTC
 =======================  ==========================================  ============  ================
-partition layout         build/signoff/tdec_port/layout/final.def    2187da998a01  2026-12-22 01:26
-partition constraints    constraints/tdec_port_func.sdc              1b1d87e3d2c1  2026-12-22 01:21
-partition parasitics SS  build/signoff/tdec_port/parasitics/SS.spef  50f7552b2cb5  2026-12-22 01:27
-partition parasitics FF  build/signoff/tdec_port/parasitics/FF.spef  50f7552b2cb5  2026-12-22 01:27
-top layout               build/signoff/tdec_top/layout/final.def     767bff11009a  2026-12-22 02:04
-partition abstract       build/tdec_port/tdec_port.lef               a6e5998ccb17  2026-12-22 01:26
-partition view SS        build/tdec_port/tdec_port_slow.lib          8e4d30dffe62  2026-12-22 01:26
-partition view FF        build/tdec_port/tdec_port_fast.lib          19159dcdcf1c  2026-12-22 01:26
-top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef   218c639f0681  2026-12-22 02:05
-top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef   218c639f0681  2026-12-22 02:05
+partition layout         build/signoff/tdec_port/layout/final.def    2187da998a01  2026-12-22 17:00
+partition constraints    constraints/tdec_port_func.sdc              1b1d87e3d2c1  2026-12-22 16:56
+partition parasitics SS  build/signoff/tdec_port/parasitics/SS.spef  50300b91fa72  2026-12-22 17:00
+partition parasitics FF  build/signoff/tdec_port/parasitics/FF.spef  50300b91fa72  2026-12-22 17:00
+top layout               build/signoff/tdec_top/layout/final.def     95eca1f77698  2026-12-22 17:23
+partition abstract       build/tdec_port/tdec_port.lef               a6e5998ccb17  2026-12-22 17:00
+partition view SS        build/tdec_port/tdec_port_slow.lib          8e4d30dffe62  2026-12-22 17:00
+partition view FF        build/tdec_port/tdec_port_fast.lib          19159dcdcf1c  2026-12-22 17:00
+top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef   ebc97e705a35  2026-12-22 17:24
+top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef   ebc97e705a35  2026-12-22 17:24
 =======================  ==========================================  ============  ================
 
 2 Figures by level

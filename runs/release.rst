@@ -1,13 +1,190 @@
 .. ============================================================================
-.. release.rst : verdict lines of the release run
+.. release.rst : verdict lines of the release runs
 .. ============================================================================
 
-============
-Release 1.0
-============
+========
+Releases
+========
 
-1 Run
-=====
+1 Release 1.1
+=============
+
+1.1 Run
+-------
+
+Release 1.1 is commit da9f613. The release run was one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with ``build/``
+linked to an empty cache folder and the layout thread count pinned at 8. It
+rebuilt the partition's layout P4 and the top's layout R31 bit for bit (the
+DEF and netlist checksums of both levels equal those of the stage-by-stage
+runs), ran the sign-off command under the release bars at each level, then
+the project's own checks and the hand-off. It took 80 minutes, from 16:56
+to 18:15 UTC on 2026-12-22.
+
+1.2 tdec_port
+-------------
+
+The partition's verdict lines, with the figures line shortened and notes
+left out::
+
+    signoff 1.6d: tdec_port (block, asap7)
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  coverage     3 of 3 items passed, 83 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  bench        16 of 16 items passed, 97 s
+    PASS  crossings    7 of 7 items passed, 98 s
+    PASS  parasitics   3 of 3 items passed, 176 s
+    PASS  electrical   13 of 13 items passed, 176 s
+    PASS  slack        39 of 39 items passed, 183 s
+    PASS  corners      11 of 11 items passed, 183 s
+    PASS  equiv        5 of 5 items passed, 185 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  routing      6 of 6 items passed, 294 s
+    PASS  rtl          5 of 5 items passed, 649 s
+    PASS  drc          3 of 3 items passed, 713 s
+    PASS  exceptions   3 of 3 items passed, 771 s
+    PASS  clocks       16 of 16 items passed, 772 s
+    PASS  constrained  19 of 19 items passed, 772 s
+    PASS  sdc          22 of 22 items passed, 774 s
+    PASS  mutants      2 of 2 items passed, 893 s
+    PASS  power        5 of 5 items passed, 943 s
+    PASS  ir           2 of 2 items passed, 1011 s
+    PASS  gatesim      22 of 22 items passed, 1120 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
+    SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+1.3 tdec_top
+------------
+
+The top's verdict lines, with the figures line shortened, notes left out
+and long lines cut::
+
+    signoff 1.6d: tdec_top (block, asap7)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 33 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        30 of 30 items passed, 84 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  crossings    6 of 6 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  rtl          6 of 6 items passed, 158 s
+    PASS  placement    4 of 4 items passed, 162 s
+    FAIL  parasitics   0 of 3 items passed, 167 s
+            fail SS: 4256 of 51603 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: the 4,256 lane nets abut their partition pins with no to...
+            fail TT: 4256 of 51603 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: the 4,256 lane nets abut their partition pins with no to...
+            fail FF: 4256 of 51603 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4251 more [open: tool: the 4,256 lane nets abut their partition pins with no to...
+    FAIL  electrical   12 of 13 items passed, 169 s
+            fail port_buffers: 4240 ports meet logic with no buffer or pad between: lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws and 4235 more [open: tool: the top reads each partition as a timing view, so it cannot see the po...
+    PASS  slack        45 of 45 items passed, 169 s
+    PASS  corners      11 of 11 items passed, 170 s
+    PASS  grid         7 of 7 items passed, 209 s
+    PASS  gatesim      22 of 22 items passed, 328 s
+    PASS  routing      6 of 6 items passed, 474 s
+    PASS  macros       15 of 15 items passed, 476 s
+    PASS  power        19 of 19 items passed, 477 s
+    PASS  ir           2 of 2 items passed, 631 s
+    PASS  mutants      2 of 2 items passed, 790 s
+    PASS  lvs          7 of 7 items passed, 803 s
+    PASS  drc          3 of 3 items passed, 1634 s
+    PASS  exceptions   3 of 3 items passed, 2387 s
+    PASS  clocks       10 of 10 items passed, 2388 s
+    PASS  constrained  19 of 19 items passed, 2393 s
+    PASS  sdc          36 of 36 items passed, 2398 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_blocks_per_cycle=16 synth_cells=23273 die_area_um2=1.4393e+05 cell_area_um2=5469.1 power_mw=433.97 setup_slack_ns=0.02779 hold_slack_ns=0.009007
+    SIGNOFF FAIL tdec_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The two failing items are the 'tool:' rows on the lane pins that abut the
+partitions, which the release bars do not let stand. Every other check
+passes, and the record agrees with R31's whole run, which read SIGNOFF OPEN
+with 27 checks passed and those two open.
+
+1.4 Project checks and hand-off
+-------------------------------
+
+The project's checks and the hand-off ended as follows (chain lines left
+out)::
+
+    FLOORPLAN CHECK PASS
+    FLOORPLAN CHECK PASS
+    PASS  lanes A and B measured at SS
+    PASS  16 lanes measured at SS
+    PASS  lanes A and B measured at FF
+    PASS  16 lanes measured at FF
+    PASS  16 lanes at SS and FF
+    note  5920 drivers without parasitics
+    PASS  core_clk insertion SS        525.2 ps, limit 595 ps
+    PASS  core_clk skew SS             86.5 ps over 65172 registers, limit 100 ps
+    PASS  flat setup SS                WNS 31.0 ps, TNS 0.0 ps
+    PASS  flat hold SS                 WNS 33.3 ps, TNS 0.0 ps
+    PASS  all passed
+    note  5920 drivers without parasitics
+    PASS  core_clk insertion FF        332.8 ps, limit 595 ps
+    PASS  core_clk skew FF             68.4 ps over 65172 registers, limit 100 ps
+    note  flat setup FF WNS 220.5 ps, TNS 0.0 ps (not a target)
+    PASS  flat hold FF                 WNS 8.0 ps, TNS 0.0 ps
+    PASS  all passed
+    PASS  SLVT share tdec_port         0.0% of 39378 cells, limit 25%
+    PASS  all passed
+    PASS  SLVT share tdec_top          0.0% of 40745 cells, limit 25%
+    PASS  all passed
+    PASS  2 chains traced in tdec_port, 11091 flops
+    PASS  16 chains traced in tdec_top, 95010 flops
+    PASS  2 chains shifted
+    PASS  16 chains shifted
+    PASS  204 cycles sampled from the end of reset, 0 with an unknown control output, reply of 2 words
+    PASS  4262 top lane nets, 532 partition lane pins, 0 faults
+    PASS  tdec_port netlist and parasitics written to build/handoff/tdec_port
+    note  28 M7 reserve stripes left open in the abstract
+    PASS  tdec_top netlist and parasitics written to build/handoff/tdec_top
+    note  738 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_port func core_clk at u_pipe.u_ctx_fetch.hold_count[2]$_SDFF_PP0_/CLK, 0.0 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_port/tdec_port_func.sdc written
+    note  738 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_port shift scan_clk at u_pipe.u_settings.pattern[86]$_SDFFE_PP1P_/CLK, 6.0 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_port/tdec_port_shift.sdc written
+    note  16 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_top func core_clk at u_settings.pcfg_wr_data[1]$_SDFF_PP0_/CLK, 0.7 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_top/tdec_top_func.sdc written
+    note  16 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_top shift scan_clk at u_settings.pcfg_wr_data[1]$_SDFF_PP0_/CLK, 0.7 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_top/tdec_top_shift.sdc written
+    note  738 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_port func read back from build/handoff/tdec_port
+    note  738 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_port shift read back from build/handoff/tdec_port
+    note  16 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_top func read back from build/handoff/tdec_top
+    note  16 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_top shift read back from build/handoff/tdec_top
+
+``make signoff`` ended with a non-zero status, from the top's sign-off under
+the release bars alone.
+
+2 Release 1.0
+=============
+
+2.1 Run
+-------
 
 Release 1.0 is commit ba1fb98. The release run was one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with ``build/``
@@ -17,8 +194,8 @@ DEF and netlist checksums equal those of the stage-by-stage runs), ran the
 sign-off command under the release bars at each level, then the project's own
 checks and the hand-off.
 
-2 tdec_port
-===========
+2.2 tdec_port
+-------------
 
 The partition's verdict lines, with the figures line shortened::
 
@@ -60,8 +237,8 @@ The partition's verdict lines, with the figures line shortened::
     figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
     SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-3 tdec_top
-==========
+2.3 tdec_top
+------------
 
 The top's verdict lines, with the figures line shortened::
 
@@ -112,8 +289,8 @@ partitions, which the release bars do not let stand. Every other check
 passes, and the record agrees with R27's whole run, which read SIGNOFF OPEN
 with 27 checks passed and those two open.
 
-4 Project checks and hand-off
-=============================
+2.4 Project checks and hand-off
+-------------------------------
 
 The project's checks and the hand-off ended as follows (chain lines left
 out)::

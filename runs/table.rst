@@ -63,9 +63,10 @@ R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      
 R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
-The release run, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit ba1fb98, rebuilt P4 and R27 bit for bit, and its verdicts
-are those of the release record (Release 1.0, sections 2 and 3).
+The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, rebuilt P4 and R27 bit for bit at commit ba1fb98 (release
+1.0) and P4 and R31 at commit da9f613 (release 1.1); their verdicts are in
+the release record (Releases, sections 1 and 2).
 
 The records of the runs that decided something are in this folder, and the
 pictures of the final layouts are tdec_port.png and tdec_top.png.
