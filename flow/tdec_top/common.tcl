@@ -54,7 +54,7 @@ proc repair_top_setup {margin} {
 # INVx2 drove that wire with 451 ps of slew at sign-off. Each select
 # inverter is put on its mux before detailed routing, so that the wire that
 # then runs to it is routed and extracted, and the ECO's sizing of nets held
-# by case analysis sees it. Moved in the ECO after extraction (R30), the
+# by case analysis sees it. Moved in the ECO after extraction (R30b), the
 # clock mux's inverter left a 145 um input wire behind a BUFx2 that no check
 # saw (370 ps at sign-off).
 proc place_select_inverters {} {

@@ -71,7 +71,7 @@ set top_slew_margin   15
 # misses, and then on extracted wires after detailed routing and in the
 # ECO in both modes, again only at the ends that miss the margin. The
 # routed margin is the gap between the router's extraction and sign-off's:
-# on R30 sign-off read top register ends up to 10.2 ps short of the router
+# on R30b sign-off read top register ends up to 10.2 ps short of the router
 # (90% of them within 3.7 ps), most behind the spine's late leaves, so
 # 16 ps keeps 5 ps at sign-off. With 7 ps, sign-off read -1.0 ps.
 set top_hold_margin        0
