@@ -46,7 +46,7 @@ stages (same flow, same thread count, same results as R29).
   after the tree on the placement's estimate (margin 0, as in R29), on
   extracted wires after detailed routing, and in the ECO in both modes.
 * The margin on extracted wires is 16 ps (7 ps in R29), from the gap that
-  R30 measured between the router's extraction and sign-off's (section 4).
+  R30b measured between the router's extraction and sign-off's (section 4).
 * The select inverters of the clock and reset muxes are put on their muxes
   in the route stage, before detailed routing, instead of in the ECO
   (section 4).
