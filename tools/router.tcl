@@ -3,16 +3,26 @@
 # ============================================================================
 
 # Repair of setup, hold and limits on extracted wires of a routed layout,
-# with the routing that each round needs. With missed_only set, hold is
-# padded only at the ends that miss the margin, and nothing is kept in hand
-# at ends that meet it narrowly.
+# with the routing that each round needs. Limits and setup are repaired
+# first with the hold cells barred, and hold after it with them free and no
+# repair of limits, so that no slew buffer is a delay cell (R31b put one on
+# a long scan net). With missed_only set, hold is padded only at the ends
+# that miss the margin, and nothing is kept in hand at ends that meet it
+# narrowly.
 proc routed_repair {hold_margin top_layer time_limit {skip_design 1} {rounds 2} {missed_only 0}} {
-    set options [list -rounds $rounds -setup_margin 0 -hold_margin $hold_margin \
+    set common [list -rounds $rounds -setup_margin 0 \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]]
-    if {$skip_design} { lappend options -skip_design }
-    if {$missed_only} { lappend options -hold_args [list -hold_missed_only] }
-    repair_routed_timing {*}$options
+
+    set limits [list {*}$common -skip_hold]
+    if {$skip_design} { lappend limits -skip_design }
+    repair_routed_timing {*}$limits
+
+    set hold [list {*}$common -skip_design -hold_margin $hold_margin]
+    if {$missed_only} { lappend hold -hold_args [list -hold_missed_only] }
+    unset_dont_use $::hold_cells
+    repair_routed_timing {*}$hold
+    set_dont_use $::hold_cells
 }
 
 # Mends the router's markers and returns the count left
