@@ -51,9 +51,7 @@ detailed_route \
 
 # Hold in both modes on extracted wires, so that the sign-off keeps its
 # margin after the estimate's error
-unset_dont_use $hold_cells
 routed_repair $routed_hold_margin M6 $route_time_limit 0
-set_dont_use $hold_cells
 
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 puts "route: $antennas antenna violations"

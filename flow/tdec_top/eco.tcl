@@ -304,9 +304,7 @@ set markers [route_markers]
 # Every gain gets a round, since R26's repair stopped after one round at
 # +0.8 ps, when no single round gained 0.2% of the period.
 source [file dirname [info script]]/../../tools/eco_repair.tcl
-unset_dont_use $hold_cells
 routed_repair_margins 20 $top_routed_hold_margin 20 M7 $top_route_time_limit 8 1
-set_dont_use $hold_cells
 set markers [route_markers]
 
 # ----------------------------------------------------------------------------

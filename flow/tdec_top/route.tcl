@@ -83,9 +83,7 @@ if {$markers > 0} {
 # from their drivers in the 81% full top, and setup fell to -117.7 ps.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 reread_port_budgets
-unset_dont_use $hold_cells
 routed_repair $top_routed_hold_margin M7 $top_route_time_limit 0 6 1
-set_dont_use $hold_cells
 set markers [route_markers]
 
 set channel [open $report_dir/route_markers.txt w]
