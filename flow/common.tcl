@@ -194,6 +194,98 @@ proc swap_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Mean location of the cells whose names match any of the patterns, in DBU
+proc anchor_point {patterns} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} { error "spare anchor matches no cell: $patterns" }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+# Places one group of spare cells in a tight block around its anchor, for
+# detailed placement to legalize. Every input is on the group's tie-low
+# cells, a few pins to each, and every output stays open. Gates and ties are
+# dont_touch so that no repair takes them; flops hang on the clock net given
+# and stay free, because the tree builder must reach their clock pins.
+proc insert_spares {group anchors kinds clock_net {pins_per_tie 12}} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    lassign [anchor_point $anchors] center_x center_y
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set tie_master [$db findMaster $::spare_tie_master]
+    set clock [$block findNet $clock_net]
+    if {$clock eq "NULL"} { error "spare clock net $clock_net not found" }
+
+    set cells {}
+    foreach {kind count} $kinds {
+        set master [$db findMaster $kind]
+        if {$master eq "NULL"} { error "spare kind $kind not in the libraries" }
+        for {set i 0} {$i < $count} {incr i} {
+            set name spare_${group}_[llength $cells]
+            lappend cells [odb::dbInst_create $block $master $name]
+        }
+    }
+
+    # Square block of cells, four sites apart, centred on the anchor
+    set columns [expr {int(ceil(sqrt([llength $cells])))}]
+    set index 0
+    foreach inst $cells {
+        set x [expr {$center_x + ($index % $columns - $columns / 2) * 4 * $site_width}]
+        set y [expr {$center_y + ($index / $columns - $columns / 2) * $row_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+
+    set tie_pins 0
+    set tie_net NULL
+    foreach inst $cells {
+        set sequential [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getIoType] ne "INPUT"} continue
+            if {$sequential && [$mterm getName] eq "CLK"} {
+                $iterm connect $clock
+                continue
+            }
+            if {$tie_pins % $pins_per_tie == 0} {
+                set tie_index [expr {$tie_pins / $pins_per_tie}]
+                set tie [odb::dbInst_create $block $tie_master spare_${group}_tie$tie_index]
+                $tie setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+                $tie setPlacementStatus PLACED
+                set tie_net [odb::dbNet_create $block spare_${group}_low$tie_index]
+                [$tie findITerm $::spare_tie_pin] connect $tie_net
+                set_dont_touch [get_cells spare_${group}_tie$tie_index]
+                set_dont_touch [get_nets spare_${group}_low$tie_index]
+            }
+            $iterm connect $tie_net
+            incr tie_pins
+        }
+        if {!$sequential} { set_dont_touch [get_cells [$inst getName]] }
+    }
+    global_connect
+    return [llength $cells]
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

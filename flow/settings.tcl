@@ -97,6 +97,10 @@ set m6_offset      0.513
 set place_density     0.68
 set capture_density   0.55
 
+# Spare cells hold their inputs on tie-low cells
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_pin    L
+
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
