@@ -255,6 +255,33 @@ top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 	signoff run signoff/tdec_top.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
+# ECO sources
+# ----------------------------------------------------------------------------
+
+# The functional change after release 1.1 lives in eco/ as patches, which are
+# applied to copies of rtl/, model/, tb/ and tests/, so that the base layouts
+# still build from the sources as released.
+ECO_SRC     := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*.sv tests/*.sv \
+                          tests/lane_front/* tests/cases/*)
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/inputs.stamp: $(ECO_PATCHES) $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_SRC)/patched.stamp: $(ECO_SRC)/inputs.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
