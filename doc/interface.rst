@@ -950,9 +950,15 @@ blocks. Under a new pattern, a locked channel goes on checking for markers at
 its old positions and removes the blocks at those positions until
 ``lock_bad`` markers in a row are missed, and that lock loss is counted.
 Under a new spacing the channel keeps its block count and wraps it at the
-new spacing. Where the count already stands at or above a shorter new
-spacing, it runs on to 2^18 before the next marker check, so a locked channel
-can pass markers as data for up to 2^18 of its blocks.
+new spacing. Where the count already stands beyond the last position of a
+shorter new spacing (count at or above the new spacing), the block at that count
+is taken as the last block of the spacing, and the channel's next block is
+position 0 and is checked for a marker. A locked channel therefore reaches its
+next marker check within its next pair of blocks, and passes markers as data
+for at most the new spacing times ``lock_bad`` blocks before it finds its
+markers or loses lock. A searching channel wraps its count the same way.
+Releases 1.0 and 1.1 let such a count run on to 2^18 before the next marker
+check, and release 1.2 makes this change as an ECO of the partition.
 
 To start a channel cleanly under a new framing or profile, write its entry and
 then start a resync of its port, for example with a pulse on one of the port's
