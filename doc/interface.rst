@@ -950,10 +950,10 @@ blocks. Under a new pattern, a locked channel goes on checking for markers at
 its old positions and removes the blocks at those positions until
 ``lock_bad`` markers in a row are missed, and that lock loss is counted.
 Under a new spacing the channel keeps its block count and wraps it at the
-new spacing. Where the count already stands beyond the last position of a
-shorter new spacing (count at or above the new spacing), the block at that count
-is taken as the last block of the spacing, and the channel's next block is
-position 0 and is checked for a marker. A locked channel therefore reaches its
+new spacing. Where the count already stands at or beyond the last position of a
+shorter new spacing (count at or above the new spacing minus one), the block
+at that count is handled at its own count, and the count after it is 0: the
+channel's next block is position 0 and is checked for a marker. A locked channel therefore reaches its
 next marker check within its next pair of blocks, and passes markers as data
 for at most the new spacing times ``lock_bad`` blocks before it finds its
 markers or loses lock. A searching channel wraps its count the same way.
