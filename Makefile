@@ -468,7 +468,8 @@ PARASITICS   ?= extracted
 CORNERS      := SS FF
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: checks check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+.PHONY: checks check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers \
+        check-view-correlation
 
 # $(call parasitics,SIGNED_FOLDER,CORNER)
 parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
@@ -480,7 +481,8 @@ partition_view = $(PORT)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
 # keeps the status of the command before it
 verdict = status=$$?; grep -E '^(PASS|FAIL|note)  |^Error|$(2)' $(1); exit $$status
 
-checks: check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers
+checks: check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers \
+        check-view-correlation
 
 # Outline, utilization, pins, macros, chains and the M7 reserve of both
 # final layouts
@@ -551,6 +553,33 @@ check-flat-%: FORCE
 	@CORNER=$* SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
 	TOP_SPEF=$(TOP_SIGNED)/parasitics/$*.spef PORT_SPEF=$(PORT_SIGNED)/parasitics/$*.spef \
 	$(call timer,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log); $(call verdict,$(CHECKS)/flat/$*.log,^core_clk )
+
+# Every partition pin's slack as the top reads it through the partition's
+# view, against flat timing on the netlists and parasitics that check-flat
+# reads, in both modes at SS and FF. A table of each analysis is written
+# first, one session each, and the last session compares them.
+VIEW_CHECK  := $(CHECKS)/views
+VIEW_TABLES := $(foreach corner,$(CORNERS),$(foreach mode,func shift,\
+                   $(foreach analysis,view flat,$(VIEW_CHECK)/$(analysis)_$(mode)_$(corner).txt)))
+
+check-view-correlation: $(VIEW_TABLES)
+	@FOLDER=$(VIEW_CHECK) CORNERS="$(CORNERS)" \
+	$(call timer,scripts/view_correlation.tcl,$(VIEW_CHECK)/correlation.log); \
+	$(call verdict,$(VIEW_CHECK)/correlation.log,^worst )
+
+# $(VIEW_CHECK)/ANALYSIS_MODE_CORNER.txt, one session each
+view_part = $(word $(1),$(subst _, ,$(basename $(notdir $(2)))))
+view_sdc  = $(if $(filter shift,$(1)),$(TOP_SHIFT_SDC),$(TOP_SDC))
+view_port = $(if $(filter view,$(1)),PORT_VIEW=$(call partition_view,$(2)),\
+                PORT_NETLIST=$(PORT_NETLIST) PORT_SPEF=$(PORT_SIGNED)/parasitics/$(2).spef)
+
+$(VIEW_CHECK)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@ANALYSIS=$(call view_part,1,$@) MODE=$(call view_part,2,$@) CORNER=$(call view_part,3,$@) \
+	SDC=$(call view_sdc,$(call view_part,2,$@)) $(call view_port,$(call view_part,1,$@),$(call view_part,3,$@)) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SIGNED)/parasitics/$(call view_part,3,$@).spef FIGURES=$@ \
+	$(call timer,scripts/pin_slack.tcl,$(@:.txt=.log)); $(call verdict,$(@:.txt=.log),^reference )
 
 check-vt:
 	@mkdir -p $(CHECKS)/vt

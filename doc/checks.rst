@@ -39,6 +39,7 @@ control outputs after reset                         never unknown               
 each abutted lane pin meets one partition buffer    no other load               check-lane-buffers
 partition utilization of the final layout           54%, within 0.5 point       check-floorplan
 block height over width, block area                 1.98 to 2.02, 144,000 um2   check-floorplan
+each partition pin through its view against flat    at most 5 ps kinder         check-view-correlation
 ==================================================  ==========================  ===========
 
 Each target runs the scripts in the following table, and ``make -k checks``
@@ -57,6 +58,8 @@ check-lane-  ``scripts/check_lane_buffers.py``, which stands in for the sign-off
 buffers      item that cannot see through the partition's view
 check-       ``scripts/check_floorplan.tcl`` on both final layouts, with the pins, macros,
 floorplan    chains, channels and M7 reserve that CI checks after global placement
+check-view-  ``scripts/pin_slack.tcl`` (a session for each analysis, mode and corner),
+correlation  ``scripts/view_correlation.tcl`` (the comparison)
 ===========  ===========================================================================
 
 3 Inputs
@@ -79,6 +82,8 @@ TOP_SIGNED    ``build/signoff/tdec_top``                    check-lanes, check-f
 PARASITICS    ``extracted``                                 check-lanes (``placement`` estimates them)
 ============  ============================================  ==========================================
 
+check-view-correlation reads the netlists and parasitics of check-flat, and
+the partition's views that ``make port-views`` writes under ``build/tdec_port``.
 A layout may be a DEF or a database of the router. Note that a sign-off run
 with ``--only`` empties its folder, so the checks must follow a whole run.
 Figures taken with ``PARASITICS=placement`` are estimates, and the scripts say
@@ -170,3 +175,42 @@ them, waits for the initialization sweep to end and reads one global setting.
 From the release on, ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_last``,
 ``map*_valid`` and ``map*_keep`` are sampled at every core_clk edge and must
 never be unknown. A control register that loses its reset makes the run fail.
+
+9 Partition views against flat timing
+=====================================
+
+The top times each partition through its timing view, one Liberty file a
+corner. The check times every partition pin with the top's constraints of
+each mode at SS and FF, once through the view on the top's netlist and
+parasitics, and once flat as in section 5. A pin's slack is that of the
+worst path through it. At the view that is the pin's own check for an input,
+and the paths that start at it for an output. The figure of a pin is its slack
+through the view less its flat slack, so that a positive figure means that
+the view is kinder. A pin that flat timing reads and the view does not
+fails as untimed.
+
+The pins are grouped in the classes listed in the following table. The
+clock pins are not compared, since their slack is that of every path that
+they clock.
+
+=========  ==========================================================
+Class      Pins
+=========  ==========================================================
+lanes      ``lane0_*`` and ``lane1_*``, data and sideband
+mapper     ``map_*``
+context    ``ctx_*``
+sweep      ``cnt_*``
+settings   ``pcfg_*``
+status     ``pstat_*``
+scan       ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+reset      ``rst_n``, ``lane_rst_n``
+=========  ==========================================================
+
+The lane pins abut the top's ports, so the top's extraction holds no net for
+them, and in the flat session the partition's wire from each pin would start
+at no driver and lose its resistance. Each such wire is joined to its top
+port by a 1 milliohm resistor. Each session's port budgets count from its
+own reference register. The top's sessions see no register inside a view,
+so the two registers can differ, and the report names both with their clock
+arrivals. The report is written to ``build/checks/views/report.txt``,
+with one row for each class, corner, mode and check.
