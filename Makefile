@@ -124,18 +124,34 @@ $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v &: $(PORT)/final.stamp
 $(PORT)/final.gds: $(PORT)/final.def
 	$(call stream,tdec_port,$(PORT)/final.def,$@,$(PORT)/logs/gds.log)
 
+# Sign-off's own extraction of the final partition, which its views are
+# timed on. The run writes only its parasitics, in a folder of its own.
+PORT_EXTRACTION := $(PORT)/extraction
+PORT_EXTRACTED  := $(foreach corner,SS TT FF,$(PORT_EXTRACTION)/parasitics/$(corner).spef)
+
+$(PORT)/extraction.stamp: $(PORT)/final.def signoff/tdec_port.toml FORCE
+	$(stamp)
+
+$(PORT_EXTRACTED) &: $(PORT)/extraction.stamp
+	signoff run signoff/tdec_port.toml --only parasitics --out $(PORT_EXTRACTION) -j $(SIGNOFF_CORES) \
+	    > $(PORT)/logs/extraction.log 2>&1
+	@for spef in $(PORT_EXTRACTED); do test -s $$spef || { echo "FAIL  extraction missing: $$spef"; exit 1; }; done
+
 # The views of the final partition, one corner a session
-$(PORT)/views.stamp: $(PORT)/final.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+$(PORT)/views.stamp: $(PORT)/final.odb $(PORT_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
 	$(stamp)
 
 $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib &: $(PORT)/views.stamp
-	CORNER=slow $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_slow.log)
+	CORNER=slow SPEF=$(PORT_EXTRACTION)/parasitics/SS.spef $(PORT_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_slow.log)
 
 $(PORT)/tdec_port_typical.lib: $(PORT)/views.stamp
-	CORNER=typical $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_typical.log)
+	CORNER=typical SPEF=$(PORT_EXTRACTION)/parasitics/TT.spef $(PORT_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_typical.log)
 
 $(PORT)/tdec_port_fast.lib: $(PORT)/views.stamp
-	CORNER=fast $(PORT_ENV) $(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_fast.log)
+	CORNER=fast SPEF=$(PORT_EXTRACTION)/parasitics/FF.spef $(PORT_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_fast.log)
 
 $(PORT)/place.png: $(PORT)/place.def flow/image.tcl
 	DEF=$(PORT)/place.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT)/logs/image.log)

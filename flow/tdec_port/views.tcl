@@ -23,12 +23,17 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+
+# The model is timed on sign-off's extraction of the partition, which flat
+# timing and the partition's own sign-off read too. On the router's own
+# extraction the pins and paths carried other loads (pcfg_wr_data[28]
+# 10.3 fF against 11.7 fF), and the top read the settings pins up to 13 ps
+# kinder at SS than flat timing did.
+read_spef $::env(SPEF)
 
 # The SDC's OCV stays on, so that the setup and hold arcs at the pins carry
 # it. Without it the arcs left out the partition's OCV, and the top passed
 # mapper paths that flat timing failed.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name tdec_port_$corner -cell_name tdec_port $build_dir/tdec_port_$corner.lib
 
 if {$corner eq "slow"} {
