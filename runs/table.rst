@@ -61,6 +61,7 @@ R30   ECO on final                +42.6      0        +7.2     4         0      
 R30b  ECO on final                +30.2      0        +7.2     4         0      39,025  no hold on the placement; s-off hold -1.0 ps
 R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      40,745  16 ps on wires, ready buffers; 2,210 hold cells
 R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
+R31v  sign-off slack on R31       +25.7      0        +8.2     4         0      40,745  P4's views on sign-off's extraction; s-off figures
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
