@@ -80,6 +80,25 @@ timer = laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit $(1) > $(2) 2
 simulate = poppy sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify $(4) > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
+# Spare cell sizing
+# ----------------------------------------------------------------------------
+
+# The cones of the candidate late fixes, each mapped onto the spare kinds
+# alone, from which the spare groups are sized. The counts are printed by
+# kind, tie cells left out.
+SPARE_CONES := magnitude threshold counter_bit enable_term
+
+.PHONY: spare-cones
+spare-cones:
+	@mkdir -p $(BUILD)/spares
+	@for cone in $(SPARE_CONES); do \
+	    gatesyn tools/spare_cones.tcl $$cone $(BUILD)/spares > $(BUILD)/spares/$$cone.log 2>&1 \
+	        || { echo "FAIL  cone $$cone, see $(BUILD)/spares/$$cone.log"; exit 1; }; \
+	    echo "cone $$cone"; \
+	    grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(BUILD)/spares/$$cone.txt | grep -v TIELO; \
+	done
+
+# ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
 
