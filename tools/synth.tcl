@@ -72,6 +72,10 @@ read_rtl -top $level {*}$options {*}$sources
 # ----------------------------------------------------------------------------
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Nets that a metal-only fix taps keep their names and drivers
+set eco_nets [file join [file dirname [info script]] .. flow $level eco_nets.tcl]
+if {[file exists $eco_nets]} { read_sdc $eco_nets }
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # ----------------------------------------------------------------------------
