@@ -67,7 +67,7 @@ port-image:     $(PORT)/place.png $(PORT)/final.png
 
 PORT_ENV := BUILD_DIR=$(PORT) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) NETLIST=$(PORT)/synth.v
 
-$(PORT)/synth.stamp: $(RTL) tools/synth.tcl $(PORT_SDC) FORCE
+$(PORT)/synth.stamp: $(RTL) tools/synth.tcl $(PORT_SDC) flow/tdec_port/eco_nets.tcl FORCE
 	$(stamp)
 
 $(PORT)/synth.v: $(PORT)/synth.stamp
