@@ -55,6 +55,12 @@ set tree_growth    0.035
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
 
+# The outline froze with the RTL, so the partition's core keeps the width
+# that the frozen RTL's netlist gave it (run P4). Later netlists, such as
+# one with nets kept for a fix, and the spare cells then only move its
+# utilization.
+set port_core_sites 4444
+
 # Each lane's FIFO storage stands beside its capture column, so that the
 # lane tree stays within the west end of the partition
 set fifo_density   0.60

@@ -33,15 +33,18 @@ set final_area [expr {($cell_area + $scan_area) * (1 + $repair_growth) * (1 + $t
 # The core holds the expected final area at the planned utilization. Its
 # height comes from the frozen outline, twice as tall as wide, cut into the
 # column of eight partitions with seven channels and the south strip, and
-# rounded down to whole rows. The spine takes the rest of the outline's
-# width, at least the planned spine.
+# rounded down to whole rows. Its width is the one fitted to the frozen
+# RTL's netlist, and the width that this netlist would fit is reported
+# beside it. The spine takes the rest of the outline's width, at least the
+# planned spine.
 set core_area      [expr {$final_area / $utilization}]
 set outline_width  [expr {sqrt($block_area / $block_aspect)}]
 set outline_height [expr {$block_aspect * $outline_width}]
 lassign [top_column 0.0] strip
 set height [expr {($outline_height - $strip - 7 * $top_channel) / 8 - 2 * $core_margin}]
 set rows   [expr {int(floor($height / $row_height))}]
-set sites  [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set fitted [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set sites  $port_core_sites
 lassign [top_column [expr {$rows * $row_height + 2 * $core_margin}]] strip pitch outline_height
 set spine  [expr {$block_area / $outline_height - $sites * $site_width - 2 * $core_margin}]
 if {$spine < $top_spine} {
@@ -221,6 +224,7 @@ puts $channel "final_area_um2 [format %.1f $final_area]"
 puts $channel "core_area_um2  [format %.1f [expr {$rows * $row_height * $sites * $site_width}]]"
 puts $channel "rows           $rows"
 puts $channel "sites          $sites"
+puts $channel "fitted_sites   $fitted"
 puts $channel "die_um         [format %.3f $die_width] x [format %.3f $die_height]"
 close $channel
 
