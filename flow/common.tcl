@@ -197,91 +197,149 @@ proc swap_scan_flops {} {
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Mean location of the cells whose names match any of the patterns, in DBU
-proc anchor_point {patterns} {
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
+# Cells whose names match any of the patterns, or that lie on a net whose
+# name matches one. Names are matched without the database's escapes, and
+# brackets in a pattern stand for themselves, so that * is its only wildcard.
+proc anchor_cells {patterns} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set patterns [lmap pattern $patterns { string map {[ \\[ ] \\]} $pattern }]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                lassign [$inst getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+                dict set found $name $inst
                 break
             }
         }
     }
-    if {$count == 0} { error "spare anchor matches no cell: $patterns" }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+    foreach net [$block getNets] {
+        set name [string map {\\ {}} [$net getName]]
+        foreach pattern $patterns {
+            if {![string match $pattern $name]} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                dict set found [$inst getName] $inst
+            }
+            break
+        }
+    }
+    if {[dict size $found] == 0} { error "spare anchor matches no cell: $patterns" }
+    dict values $found
 }
 
-# Places one group of spare cells in a tight block around its anchor, for
-# detailed placement to legalize. Every input is on the group's tie-low
-# cells, a few pins to each, and every output stays open. Gates and ties are
-# dont_touch so that no repair takes them; flops hang on the clock net given
-# and stay free, because the tree builder must reach their clock pins.
-proc insert_spares {group anchors kinds clock_net {pins_per_tie 12}} {
+# Places one group of spare cells in a block around the mean location of its
+# anchor cells, in rows with a site between cells, for detailed placement to
+# legalize. Every input is on the group's tie-low cells, a few pins to each,
+# and every output stays open. Gates and ties are dont_touch so that no
+# repair takes them. Flops hang on the clock net given and stay free, because
+# the tree builder must reach their clock pins. A scan flop's test enable is
+# on the enable net given, and its scan input on its own output until the
+# chains are stitched, since a dont_touch tie net lets no pin go.
+proc insert_spares {group anchors kinds clock_net {enable_net ""} {pins_per_tie 8}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
-    lassign [anchor_point $anchors] center_x center_y
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set tie_master [$db findMaster $::spare_tie_master]
+    set core  [$block getCoreArea]
+    set site  [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+
+    set anchor_insts [anchor_cells $anchors]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $anchor_insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $anchor_insts]}]
+    set center_y [expr {$sum_y / [llength $anchor_insts]}]
+
     set clock [$block findNet $clock_net]
     if {$clock eq "NULL"} { error "spare clock net $clock_net not found" }
+    set enable [expr {$enable_net eq "" ? "NULL" : [$block findNet $enable_net]}]
+    set tie_master [$db findMaster $::spare_tie_master]
 
     set cells {}
+    set area 0
     foreach {kind count} $kinds {
         set master [$db findMaster $kind]
         if {$master eq "NULL"} { error "spare kind $kind not in the libraries" }
         for {set i 0} {$i < $count} {incr i} {
-            set name spare_${group}_[llength $cells]
-            lappend cells [odb::dbInst_create $block $master $name]
+            lappend cells [odb::dbInst_create $block $master spare_${group}_[llength $cells]]
+            incr area [expr {([$master getWidth] + $site_width) * [$master getHeight]}]
         }
     }
 
-    # Square block of cells, four sites apart, centred on the anchor
-    set columns [expr {int(ceil(sqrt([llength $cells])))}]
-    set index 0
+    # Rows about as long as the block is tall, centred on the anchor
+    set span [expr {int(sqrt($area))}]
+    set rows [expr {int(ceil(double($area) / $span / $row_height))}]
+    set left [expr {$center_x - $span / 2}]
+    set left [expr {max([$core xMin], min([$core xMax] - $span, $left))}]
+    set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+    set bottom [expr {$center_y - $rows * $row_height / 2}]
+    set bottom [expr {max([$core yMin], min([$core yMax] - $rows * $row_height, $bottom))}]
+    set bottom [expr {[$core yMin] + ($bottom - [$core yMin]) / $row_height * $row_height}]
+    set x $left
+    set y $bottom
     foreach inst $cells {
-        set x [expr {$center_x + ($index % $columns - $columns / 2) * 4 * $site_width}]
-        set y [expr {$center_y + ($index / $columns - $columns / 2) * $row_height}]
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $left + $span && $x > $left} {
+            set x $left
+            incr y $row_height
+        }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        incr index
+        incr x [expr {$width + $site_width}]
     }
 
     set tie_pins 0
     set tie_net NULL
+    set ties {}
     foreach inst $cells {
         set sequential [[$inst getMaster] isSequential]
         foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            if {[$mterm getIoType] ne "INPUT"} continue
-            if {$sequential && [$mterm getName] eq "CLK"} {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$sequential && $pin eq "CLK"} {
                 $iterm connect $clock
                 continue
             }
+            if {$sequential && $pin eq "SE"} {
+                if {$enable eq "NULL"} { error "spare group $group: no test enable net for its scan flops" }
+                $iterm connect $enable
+                continue
+            }
+            if {$sequential && $pin eq "SI"} {
+                set loop [odb::dbNet_create $block [$inst getName]_scan_loop]
+                [$inst findITerm QN] connect $loop
+                $iterm connect $loop
+                continue
+            }
             if {$tie_pins % $pins_per_tie == 0} {
-                set tie_index [expr {$tie_pins / $pins_per_tie}]
-                set tie [odb::dbInst_create $block $tie_master spare_${group}_tie$tie_index]
-                $tie setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+                set tie_name spare_${group}_tie[expr {$tie_pins / $pins_per_tie}]
+                set tie [odb::dbInst_create $block $tie_master $tie_name]
+                $tie setLocation {*}[$inst getLocation]
                 $tie setPlacementStatus PLACED
-                set tie_net [odb::dbNet_create $block spare_${group}_low$tie_index]
+                set tie_net [odb::dbNet_create $block ${tie_name}_low]
                 [$tie findITerm $::spare_tie_pin] connect $tie_net
-                set_dont_touch [get_cells spare_${group}_tie$tie_index]
-                set_dont_touch [get_nets spare_${group}_low$tie_index]
+                lappend ties $tie_name
             }
             $iterm connect $tie_net
             incr tie_pins
         }
-        if {!$sequential} { set_dont_touch [get_cells [$inst getName]] }
     }
     global_connect
+
+    # A dont_touch net takes no further pins, so the marks come last
+    foreach inst $cells {
+        if {![[$inst getMaster] isSequential]} { set_dont_touch [$inst getName] }
+    }
+    foreach tie $ties {
+        set_dont_touch $tie
+        set_dont_touch ${tie}_low
+    }
+    puts "spares: $group, [llength $cells] cells and [llength $ties] ties around [llength $anchor_insts] anchor cells"
     return [llength $cells]
 }
 

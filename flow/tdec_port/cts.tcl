@@ -186,13 +186,14 @@ foreach chain {0 1} {
     [$driver findITerm A] connect $previous
 }
 
-# Repeaters that only served the old order
+# Repeaters that only served the old order. Spare buffers and inverters,
+# whose outputs are open, are dont_touch and stay.
 set removed 1
 set repeaters 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
             odb::dbInst_destroy $inst

@@ -6,6 +6,92 @@ source [file dirname [info script]]/../common.tcl
 
 open_stage $build_dir/gplace.odb
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each group stands beside the logic that a late fix is most likely to
+# change, and is sized from the cone of such a fix. The lock's group is LVT
+# because its count compare sits on the pair's one-cycle lock path.
+set block [ord::get_db_block]
+set core_clock [[[$block findInst u_core_clock.u_select] findITerm Y] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+insert_spares lock {u_pipe.u_lock.count[*] u_pipe.u_lock.spacing_last[*] u_pipe.u_lock.wrap_a} {
+    INVx1_ASAP7_75t_L    35
+    NAND2x1_ASAP7_75t_L   3
+    NOR2x1_ASAP7_75t_L    3
+    AOI21x1_ASAP7_75t_L   8
+    OAI21x1_ASAP7_75t_L   7
+    AOI22x1_ASAP7_75t_L   5
+    OAI22x1_ASAP7_75t_L   9
+    AO22x1_ASAP7_75t_L    9
+    XOR2x1_ASAP7_75t_L    2
+    XNOR2x1_ASAP7_75t_L   2
+    BUFx2_ASAP7_75t_L     2
+    SDFHx1_ASAP7_75t_L    2
+} [$core_clock getName] [$scan_enable getName]
+
+insert_spares settings {u_pipe.u_settings.*} {
+    INVx1_ASAP7_75t_R     8
+    NAND2x1_ASAP7_75t_R   3
+    NOR2x1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R   3
+    OAI21x1_ASAP7_75t_R   2
+    AOI22x1_ASAP7_75t_R   3
+    OAI22x1_ASAP7_75t_R   1
+    AO22x1_ASAP7_75t_R    2
+    XOR2x1_ASAP7_75t_R    1
+    XNOR2x1_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_R    3
+} [$core_clock getName] [$scan_enable getName]
+
+insert_spares deltas {u_pipe.u_deltas.*} {
+    INVx1_ASAP7_75t_R     7
+    NAND2x1_ASAP7_75t_R   7
+    NOR2x1_ASAP7_75t_R    3
+    AOI21x1_ASAP7_75t_R   1
+    OAI21x1_ASAP7_75t_R   1
+    AOI22x1_ASAP7_75t_R   2
+    AO22x1_ASAP7_75t_R    3
+    XOR2x1_ASAP7_75t_R    2
+    XNOR2x1_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_R    4
+} [$core_clock getName] [$scan_enable getName]
+
+insert_spares status {u_front.pstat_* u_front.drop_backlog*} {
+    INVx1_ASAP7_75t_R     4
+    NAND2x1_ASAP7_75t_R   4
+    NOR2x1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R   1
+    OAI21x1_ASAP7_75t_R   1
+    AOI22x1_ASAP7_75t_R   2
+    AO22x1_ASAP7_75t_R    2
+    XOR2x1_ASAP7_75t_R    1
+    XNOR2x1_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_R    3
+} [$core_clock getName] [$scan_enable getName]
+
+insert_spares skid {u_pipe.u_skid.control* u_pipe.u_skid.valid*} {
+    INVx1_ASAP7_75t_R     3
+    NAND2x1_ASAP7_75t_R   3
+    NOR2x1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R   1
+    OAI21x1_ASAP7_75t_R   1
+    AOI22x1_ASAP7_75t_R   3
+    AO22x1_ASAP7_75t_R    1
+    XOR2x1_ASAP7_75t_R    1
+    BUFx2_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_R    3
+} [$core_clock getName] [$scan_enable getName]
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_design -case_ports
 
