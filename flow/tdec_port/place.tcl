@@ -6,6 +6,11 @@ source [file dirname [info script]]/../common.tcl
 
 open_stage $build_dir/gplace.odb
 
+# The inputs of the lock's count compare and its wrap predicate, kept by
+# synthesis for a metal-only fix, stay whole. Restructuring in the repair
+# below took the drivers of count[3:0] and their names with them.
+set_dont_touch [get_nets {u_pipe.u_lock.count[*] u_pipe.u_lock.spacing_last[*] u_pipe.u_lock.wrap_a}]
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
