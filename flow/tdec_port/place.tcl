@@ -94,6 +94,33 @@ insert_spares skid {u_pipe.u_skid.control* u_pipe.u_skid.valid*} {
 } [$core_clock getName] [$scan_enable getName]
 
 # ----------------------------------------------------------------------------
+# Lane port buffers
+# ----------------------------------------------------------------------------
+
+# Each lane pin's buffer stands inside the lane's FIFO fence, 2 um from its
+# east edge and at its pin's height. Left free, legalization pushed the
+# buffers out of the capture column to just past the fence, and once both
+# fences ended at one width the lane wires, which cross that edge out and
+# back, overflowed global routing there. The wire out and back stays on
+# purpose: it carries much of each lane input's hold delay, and buffers at
+# the pins took about 1,580 more delay cells.
+set dbu [$block getDbUnitsPerMicron]
+foreach lane {0 1} {
+    set group [$block findGroup fifo_lane$lane]
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    set edge  [expr {[$fence xMax] - 2 * $dbu}]
+    foreach bterm [$block getBTerms] {
+        if {![string match lane${lane}_* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set buffer [$iterm getInst]
+            lassign [$buffer getLocation] x y
+            $buffer setLocation [expr {$edge - [[$buffer getMaster] getWidth]}] $y
+            $group addInst $buffer
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
