@@ -342,6 +342,10 @@ height over width               2.006
 outline area                    143,933 um2
 ==============================  ======================
 
+The outline froze with the RTL, so the core keeps the width fitted here
+(4,444 sites) when a later netlist would fit another, and such a netlist,
+or the spare cells of section 8.4, moves only the utilization.
+
 8.2 Macros and pins
 -------------------
 
@@ -363,6 +367,107 @@ exactly one third where the width is a multiple of 9.6 um and otherwise
 depends on the last stripe, so it is measured at the final width. At 267.84 um
 there are 28 stripes, 89.6 um or 33.5% of the width, just above a third. The
 top's straps and signals both keep out of the stripes.
+
+8.4 Spare cells
+---------------
+
+The partition carries five groups of spare cells, so that a late functional
+fix can be made in metal alone. Each group stands beside the logic that such
+a fix is most likely to change, at the mean location of its anchor cells,
+which are found by the names of their registers or nets. The groups are
+listed in the following table, with their place in run P5.
+
+========  ==================================  ================================  ==========  ============================
+Group     Anchor cells                        Kinds and counts                  Place (um)  Sized for
+========  ==================================  ================================  ==========  ============================
+lock      on ``u_pipe.u_lock.count[*]``,      LVT: INVx1 35, NAND2x1 3,         x 211-216,  the 18-bit compare
+          ``spacing_last[*]`` and ``wrap_a``  NOR2x1 3, AOI21x1 8, OAI21x1 7,   y 15-19     ``count >= spacing_last``
+          (118 cells)                         AOI22x1 5, OAI22x1 9, AO22x1 9,               (design review, R3-4) and
+                                              XOR2x1 2, XNOR2x1 2, BUFx2 2,                 one 3-bit threshold compare
+                                              SDFHx1 2 (87)
+settings  ``u_pipe.u_settings.*`` (348)       INVx1 8, NAND2x1 3, NOR2x1 2,     x 176-178,  a 3-bit threshold decode and
+                                              AOI21x1 3, OAI21x1 2, AOI22x1 3,  y 17-21     two load enables
+                                              OAI22x1 1, AO22x1 2, XOR2x1 1,
+                                              XNOR2x1 1, BUFx2 1, SDFHx1 3
+                                              (30)
+deltas    ``u_pipe.u_deltas.*`` (685)         INVx1 7, NAND2x1 7, NOR2x1 3,     x 226-229,  two counter bits and a load
+                                              AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 24-27     enable
+                                              AO22x1 3, XOR2x1 2, XNOR2x1 1,
+                                              BUFx2 1, SDFHx1 4 (32)
+status    ``u_front.pstat_*``,                INVx1 4, NAND2x1 4, NOR2x1 2,     x 138-141,  a counter bit and a load
+          ``u_front.drop_backlog*`` (18)      AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 10-13     enable
+                                              AO22x1 2, XOR2x1 1, XNOR2x1 1,
+                                              BUFx2 1, SDFHx1 3 (22)
+skid      ``u_pipe.u_skid.control*``,         INVx1 3, NAND2x1 3, NOR2x1 2,     x 218-220,  two load enables on the skid
+          ``u_pipe.u_skid.valid*`` (10)       AOI21x1 1, OAI21x1 1, AOI22x1 3,  y 44-46     control
+                                              AO22x1 1, XOR2x1 1, BUFx2 1,
+                                              SDFHx1 3 (19)
+========  ==================================  ================================  ==========  ============================
+
+The counts follow from the cones of the candidate fixes, each synthesized
+alone onto the spare kinds for area (``make spare-cones``). The kit has no
+MUX2, so a select is built from AO22 and an inverter. The cones are listed in
+the following table.
+
+==========================================  ===  =====  ====  =====  =====  =====  =====  ====  ====  =====
+Cone                                        INV  NAND2  NOR2  AOI21  OAI21  AOI22  OAI22  AO22  Flop  Total
+==========================================  ===  =====  ====  =====  =====  =====  =====  ====  ====  =====
+18-bit magnitude compare                    24   0      2     4      4      4      7      6     0     51
+3-bit threshold compare                     4    0      0     2      1      0      0      1     0     8
+counter bit with enable and clear           2    2      1     0      0      0      0      1     1     7
+load enable with one more term              1    1      0     0      0      1      0      0     1     4
+==========================================  ===  =====  ====  =====  =====  =====  =====  ====  ====  =====
+
+A group holds the sum of its cones with each kind grown by a quarter and
+rounded up, and one or two cells of each kind that the mapping for area left
+out (XOR2 and XNOR2 for a compare bit or a counter bit mapped by hand, BUFx2
+for a long tap). The lock's group is LVT because its compare lies on the
+pair's one-cycle lock path (section 3), where the worst path to the
+write-back register keeps about 70 ps at SS. The others are RVT and x1,
+which is enough where their registers keep 70 ps or more at SS (P5).
+
+Every input of a spare gate is tied low through TIELOx1 cells, eight pins to
+each, and every output is left open. Gates, ties and tie nets are
+``dont_touch``, so that no repair takes them, and a fix must release the
+cells and tie nets that it rewires. The spare flops are SDFHx1, the scan twin
+of DFFHQNx1, because every register of the partition is a scan flop. They
+hang on the ``core_clk`` root net behind ``u_core_clock.u_select`` and stay
+free, so that the tree builder reaches their clock pins. Their test enable is
+on ``scan_en``, and the stitching takes them into the chains with the other
+core flops (5,553 flops a chain). A flop that a fix puts to use is then
+tested with no change to the chains, and the floorplan check, which wants
+every flop to be a scan flop on a chain, holds unchanged.
+
+The spares add 190 cells (22.2 um2) and 54 ties (2.4 um2), 0.19% of the
+core. The core keeps the 4,444 sites fitted to the frozen RTL's netlist
+(section 8.1), so the spares and the kept nets below move only its
+utilization, from 53.9% in P4 to 54.1% in P5.
+
+A fix in the marker lock taps the inputs of its count compare. Synthesis
+keeps the lock's wires (``set_dont_touch`` on ``u_pipe.u_lock``), because the
+spacing after the profile select has no name outside the lock, and gives
+``wrap_a`` a driver of its own. Placement then holds the drivers of these nets
+as built, and repair may buffer the nets themselves. The nets have the same
+names in the synthesized and the routed netlist, as listed in the following
+table.
+
+====================================  =============================  ======================================
+Net                                   Signal                         Driver in P5
+====================================  =============================  ======================================
+``u_pipe.u_lock.count[17:0]``         the channel's count after the  NAND2x1 (forwarding select); 15 of
+                                      context forwarding             the 18 nets also feed repair buffers
+                                                                     or inverters
+``u_pipe.u_lock.spacing_last[17:0]``  spacing_last of the channel's  INVx1 (profile select)
+                                      profile
+``u_pipe.u_lock.wrap_a``              ``count == spacing_last``      ``_50412_`` (AND5x1_ASAP7_75t_L), read
+                                                                     by one gate
+====================================  =============================  ======================================
+
+A repair inverter may stand behind a named net, so a fix taps the named net
+itself. The fix of design review R3-4 replaces the driver of ``wrap_a`` with the
+magnitude compare built from the lock's group. The kept wires cost synthesis
+0.8 um2 (5,569.7 um2 against 5,568.9 um2). On P5 the lock's worst path to the
+write-back register keeps +70.4 ps at SS, against +60.7 ps in P4.
 
 9 Clock trees
 =============
@@ -459,6 +564,15 @@ Delay cells run about 2.0 to 2.1 times faster at FF than at SS, against about
 window is about 220 ps to 638 ps, and padded paths are kept between 230 ps and
 620 ps for margin. The per-lane report gives the slack,
 insertion and skew of every lane at SS and FF.
+
+Each lane pin's port buffer stands inside the lane's FIFO fence, 2 um from
+its east edge and at its pin's height, so that the wire out to the buffer
+and back to the capture flop, about 120 um, carries part of the hold delay.
+With the buffers at the pins the padding took 3,532 delay cells in all
+against 1,954 (a trial on the P5 netlist). Left to legalization, the buffers
+landed just past the fence edge, and once both fences ended at one width
+the lane wires crossing that edge out and back overflowed global routing
+there.
 
 10 Power grid
 =============
