@@ -9,8 +9,8 @@ open_stage $build_dir/gplace.odb
 # The drivers of the lock's count compare inputs and wrap predicate, which
 # synthesis kept for a metal-only fix, stay as built, so that the nets keep
 # their names. Restructuring in the repair below took the drivers of
-# count[3:0] and their names with them. The nets may still be buffered: held
-# whole, they cost the lock's worst path 19 ps.
+# count[3:0] and their names with them. The nets themselves may still be
+# buffered, since holding them whole cost the lock's worst path 19 ps.
 set eco_nets [get_nets {u_pipe.u_lock.count[*] u_pipe.u_lock.spacing_last[*] u_pipe.u_lock.wrap_a}]
 set_dont_touch [get_cells -of_objects [get_pins -of_objects $eco_nets -filter "direction == output"]]
 
