@@ -259,10 +259,8 @@ proc insert_spares {group anchors kinds clock_net {pins_per_tie 12}} {
     foreach inst $cells {
         set sequential [[$inst getMaster] isSequential]
         foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            if {[$mterm getIoType] ne "INPUT"} continue
-            if {$sequential && [$mterm getName] eq "CLK"} {
+            if {![$iterm isInputSignal]} continue
+            if {$sequential && [[$iterm getMTerm] getName] eq "CLK"} {
                 $iterm connect $clock
                 continue
             }
@@ -274,7 +272,6 @@ proc insert_spares {group anchors kinds clock_net {pins_per_tie 12}} {
                 set tie_net [odb::dbNet_create $block spare_${group}_low$tie_index]
                 [$tie findITerm $::spare_tie_pin] connect $tie_net
                 set_dont_touch [get_cells spare_${group}_tie$tie_index]
-                set_dont_touch [get_nets spare_${group}_low$tie_index]
             }
             $iterm connect $tie_net
             incr tie_pins
@@ -282,6 +279,9 @@ proc insert_spares {group anchors kinds clock_net {pins_per_tie 12}} {
         if {!$sequential} { set_dont_touch [get_cells [$inst getName]] }
     }
     global_connect
+
+    # A dont_touch net takes no further pin, so the tie nets are held last
+    set_dont_touch [get_nets spare_${group}_low*]
     return [llength $cells]
 }
 
