@@ -16,6 +16,60 @@ proc centre {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The spare flops join the chains, so that a flop that a later fix takes
+# still shifts. Each becomes the scan flop of its drive where it stands, with
+# its test enable on the enable net of the nearest scan flop. A tie net that
+# is dont_touch lets no pin go, so its mark is lifted during the swap.
+set enables {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend enables [list {*}[$inst getLocation] [[$inst findITerm SE] getNet]]
+}
+
+proc nearest_enable {x y} {
+    set best NULL
+    set best_distance 1e12
+    foreach enable $::enables {
+        lassign $enable enable_x enable_y net
+        set distance [expr {abs($enable_x - $x) + abs($enable_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set spare_flops 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set tie   [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    unset_dont_touch [get_nets [$tie getName]]
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    [$scan findITerm D]   connect $tie
+    [$scan findITerm CLK] connect $clock
+    [$scan findITerm SE]  connect [nearest_enable $x $y]
+    [$scan findITerm QN]  connect [odb::dbNet_create $block ${name}_qn]
+    $scan setOrient $orient
+    $scan setLocation $x $y
+    $scan setPlacementStatus PLACED
+    set_dont_touch [get_nets [$tie getName]]
+    incr spare_flops
+}
+global_connect
+puts "stitch: $spare_flops spare flops made scan flops"
+
+# ----------------------------------------------------------------------------
 # Scan flops of the top
 # ----------------------------------------------------------------------------
 
