@@ -25,6 +25,13 @@ proc routed_repair {hold_margin top_layer time_limit {skip_design 1} {rounds 2} 
     set_dont_use $::hold_cells
 }
 
+# A clock tree built with no skew on purpose, balanced within -max_skew
+# alone. Timing-driven, the top's register tree spread its arrivals over
+# about 110 ps on the placement's estimate (R32a).
+proc balanced_clock_tree {args} {
+    clock_tree_synthesis {*}$args -no_timing
+}
+
 # Mends the router's markers and returns the count left
 proc route_markers {} {
     finish_route
