@@ -57,13 +57,17 @@ set_wire_rc -clock -layer M5
 # behind the mux, and the partitions' internal insertion from their views.
 # Built in one call, the trunk took the mux for a plain sink and clocked
 # the top's registers about one register tree late.
-clock_tree_synthesis \
+#
+# Neither tree spends skew on purpose. Timing-driven, the register tree spread
+# its arrivals over about 110 ps, and flat skew across both levels reached
+# 105 ps against the specification's 100 ps (R32a).
+balanced_clock_tree \
     -clk_nets [list [$clock_net getName]] \
     -root_buf $top_clock_root \
     -buf_list $top_clock_buffers \
     -max_skew $top_clock_skew
 
-clock_tree_synthesis \
+balanced_clock_tree \
     -clk_nets [list core_clk] \
     -root_buf $top_clock_root \
     -buf_list $top_clock_buffers \

@@ -60,7 +60,7 @@ set spare_map      {NAND2x1 2 NOR2x1 1 INVx1 2 AOI21x1 1 OAI21x1 1
                     AO22x1 1 XOR2x1 2 XNOR2x1 2 DFFHQNx1 1}
 set spare_status   {NAND2x1 3 NOR2x1 2 INVx1 3 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
                     AO22x1 2 XOR2x1 1 XNOR2x1 1 BUFx2 1 DFFHQNx1 2}
-set spare_sweep    {NAND2x1 4 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1
+set spare_sweep    {NAND2x1 4 NOR2x1 2 INVx1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
                     AO22x1 1 XOR2x1 3 XNOR2x1 4 BUFx2 1 DFFHQNx1 2}
 
 # ----------------------------------------------------------------------------
