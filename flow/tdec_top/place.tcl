@@ -36,11 +36,11 @@ insert_spares sweep \
     {u_cnt_sweep.write_row_q* u_cnt_sweep.write_valid_q* u_cnt_sweep.previous_hit_q*} \
     [spare_kinds $spare_sweep] $spare_clock
 
-# Each spine port holds the map of its own partition's channels
+# Each spine port holds the map of its own partition's channels. The port
+# index stands between wildcards, since the database escapes the brackets.
 foreach inst [$block getInsts] {
     if {![regexp {^u_port(\d+)$} [$inst getName] -> port]} continue
-    insert_spares map$port [list [format {g_spine*\[%d*\].u_spine.map_*} $port]] \
-        [spare_kinds $spare_map] $spare_clock
+    insert_spares map$port [list g_spine*${port}*.u_spine.map_*] [spare_kinds $spare_map] $spare_clock
 }
 
 repair_design -case_ports
