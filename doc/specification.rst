@@ -364,6 +364,86 @@ depends on the last stripe, so it is measured at the final width. At 267.84 um
 there are 28 stripes, 89.6 um or 33.5% of the width, just above a third. The
 top's straps and signals both keep out of the stripes.
 
+8.4.1 Top
+~~~~~~~~~
+
+The top's base layout carries 186 spare cells in twelve groups, each beside
+the registers of a region of the top's own logic that a late fix is most
+likely to touch: the configuration decoder, the settings, the channel map of
+each spine port, the status counters and the counter sweep. Every cell is RVT
+at the smallest drive that the kit offers (BUFx2 for the buffer), so that it
+loads little when a fix takes it. NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22
+build logic of either polarity, XOR2 and XNOR2 compares and counter bits, and
+AO22 a mux, since the kit has no MUX2 (an AO22 with an INV on its select). The
+flops serve a new register or state bit.
+
+The groups are listed in the following table. The anchor registers are found
+by name in the synthesized netlist, and each group is placed at their mean
+location after global placement and legalized with the rest of the top.
+
+==========  ===========================  ============================  ======================================
+Group       Anchor registers             Kinds and counts              Fix sized for
+==========  ===========================  ============================  ======================================
+decoder     ``u_cfg_decoder``: state_q,  5 NAND2, 2 NOR2, 5 INV,       an 8-bit address decode term joined
+            op_q, count_q, addr_q,       1 each of AOI21, OAI21,       into the range check (5 NAND2, 2 NOR2,
+            status_q, region_q           AOI22, OAI22, AO22, XOR2,     4 INV, AOI21), a new target strobe and
+                                         XNOR2 and BUF, 2 flops: 22    its state bit (AOI22, 2 flops), a reply
+                                                                       field bit (AO22, INV) and one compare
+                                                                       bit (XOR2)
+settings    every ``u_settings``         2 NAND2, 1 NOR2, 3 INV,       a decode of the 4-bit settings address
+            register                     4 AO22, 1 each of AOI21,      for one more field (2 NAND2, NOR2,
+                                         OAI21, AOI22, OAI22, XOR2,    2 INV, AOI21), a 4-bit field correction
+                                         XNOR2 and BUF, 2 flops: 19    (4 AO22, INV), an enable on the
+                                                                       broadcast (AOI22), two field bits
+                                                                       (2 flops) and one compare bit (XOR2)
+map0 to     ``g_spine[p].u_spine``:      2 NAND2, 1 NOR2, 2 INV,       a 4-bit compare of a map entry field
+map7        map_entry, map_wr_*,         2 XOR2, 2 XNOR2, 1 each of    (2 XOR2, 2 XNOR2, 2 NAND2, NOR2), an
+            map_rd_*                     AOI21, OAI21 and AO22,        enable on the entry write (AOI21, INV),
+                                         1 flop: 13 in each            a mux bit (AO22, INV) and one new bit
+                                                                       (flop)
+status      every ``u_status``           3 NAND2, 2 NOR2, 3 INV,       the clear term of one counter (5-bit
+            register                     2 AO22, 1 each of AOI21,      decode: 2 NAND2, 2 NOR2, 3 INV, AOI21),
+                                         OAI21, AOI22, OAI22, XOR2,    its counter bit with the clear (XOR2,
+                                         XNOR2 and BUF, 2 flops: 19    NAND2, AO22), a count enable (AOI22)
+                                                                       and a new port status bit, registered
+                                                                       on arrival and in the read data
+                                                                       (2 flops, AO22)
+sweep       ``u_cnt_sweep``:             4 NAND2, 2 NOR2, 1 INV,       a 7-bit compare of the write-back row
+            write_row_q, write_valid_q,  3 XOR2, 4 XNOR2, 1 each of    with a slot's row joined into a
+            previous_hit_q               AOI21, OAI21, AOI22, OAI22,   forwarding hit (4 XNOR2, 3 XOR2,
+                                         AO22 and BUF, 2 flops: 22     4 NAND2, 2 NOR2, AOI21), a forwarding
+                                                                       mux bit (AO22, INV) and the hit staged
+                                                                       one more cycle (AOI22, 2 flops)
+==========  ===========================  ============================  ======================================
+
+Each count is the cone of its fix, from a few rules: a decode of n bits
+against a constant takes n - 1 two-input gates and an INV for each bit of the
+other polarity, a compare of two n-bit fields takes n XOR2 or XNOR2 and n - 1
+two-input gates, a counter bit an XOR2 and a NAND2, and a mux bit an AO22 and
+the INV on its select. Where the cone joins existing logic, the gate of the
+other polarity stands beside it (OAI21 with AOI21, OAI22 with AOI22, XNOR2
+with XOR2), because the polarity of the net that the fix meets is not known in
+advance. A group that may carry a long new net holds one BUFx2. The map fix is
+made in every spine port, so each port has a group of its own. A fix that
+repeats in each of the 24 status counters or across the 64-bit sums of the
+sweep is beyond any spare group and needs the base layers.
+
+Every spare input is tied low on the group's own tie cells, and every output
+is left open. The gates, the tie cells and their nets are dont_touch, so that no
+repair takes them. The spare flops hang on the root clock mux's output like
+every top register, so the tree builder clocks them. They are made scan flops
+(SDFHx1) when the chains are stitched and take their place in the chains with
+the others, so that a flop that a fix takes still shifts and no chain
+changes. A fix lifts dont_touch from the cells that it takes and from their
+tie net, moves their inputs onto its own nets and connects their outputs, in
+metal alone.
+
+The status counters lie in the channels above ports 1 and 2, and the settings
+around the north-east corner of port 0, so the means of those two regions fall
+on a partition, and the legalizer takes their groups to the nearest free rows.
+In run R32 the spares and their 40 tie cells take 26.9 um2, about 0.5% of the
+top's own cell area.
+
 9 Clock trees
 =============
 
