@@ -1,0 +1,63 @@
+# ============================================================================
+# eco_cone.tcl : synthesis of an ECO cone onto spare kinds
+# ============================================================================
+
+# Netlist, file of spare kinds, report folder, then the sources in read order
+set netlist    [lindex $argv 0]
+set kinds_file [lindex $argv 1]
+set report_dir [lindex $argv 2]
+set sources    [lrange $argv 3 end]
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {R L} {
+    lappend libraries \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+read_liberty $libraries
+
+# Only the kinds that the spare cells offer
+set source [open $kinds_file]
+set kinds [split [string trim [read $source]] "\n"]
+close $source
+if {![llength $kinds]} { error "no spare kinds in $kinds_file" }
+
+# The mapper needs an inverter, a buffer and a two-input NAND or NOR. One
+# that the spares lack is left free, and the ECO stage refuses a cone that
+# uses it.
+foreach {pattern stand_in} {INVx* INVx1_ASAP7_75t_R BUFx* BUFx2_ASAP7_75t_R {N[AO][NR]2x*} NAND2x1_ASAP7_75t_R} {
+    if {![llength [lsearch -all -glob $kinds $pattern]]} { lappend kinds $stand_in }
+}
+set barred {}
+foreach cell [get_lib_cells *] {
+    if {[get_name $cell] ni $kinds} { lappend barred [get_name $cell] }
+}
+set_dont_use $barred
+
+# The cone joins nets inside the partition, so its ports get no buffers
+set_port_buffer -none
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+read_rtl -top tdec_marker_wrap {*}$sources
+
+# The cone sits on the lock's one-cycle path, so it is built for delay: the
+# period lies below its reach, and the synthesis aims at what it can reach.
+synthesize -period 150
+
+file mkdir $report_dir
+report_cell_usage         > $report_dir/cone_cells.txt
+report_checks             > $report_dir/cone_paths.txt
+write_netlist $netlist
