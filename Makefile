@@ -8,6 +8,7 @@ include tools/equivalence.mk
 BUILD    := build
 PORT     := $(BUILD)/tdec_port
 TOP      := $(BUILD)/tdec_top
+ECO_SRC  := $(BUILD)/eco/src
 
 PACKAGE  := rtl/tdec_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
@@ -148,6 +149,98 @@ port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
 	signoff run signoff/tdec_port.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
+# Partition ECO
+# ----------------------------------------------------------------------------
+
+# R3-4 as a metal-only ECO of the final partition. The patched RTL is
+# synthesized as the reference netlist, the new wrap predicate is mapped
+# onto the kinds of spare cells that the partition carries, and eco.tcl
+# wires those spares into the routed database. Like top-eco, make it with
+# -o on the final partition files, or their stamps may start the earlier
+# stages again.
+PORT_ECO       ?= $(BUILD)/tdec_port_eco
+PORT_ECO_START ?= $(PORT)
+ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_CONE       := $(ECO_SRC)/rtl/tdec_pkg.sv eco/tdec_marker_wrap.sv
+
+.PHONY: port-eco-synth port-eco-cone port-eco port-eco-gds port-eco-views port-eco-image port-eco-signoff
+
+port-eco-synth: $(PORT_ECO)/synth.v
+port-eco-cone:  $(PORT_ECO)/cone.v
+port-eco:       $(PORT_ECO)/eco.odb $(PORT_ECO)/reports/start_paths.txt
+port-eco-gds:   $(PORT_ECO)/eco.gds
+port-eco-views: $(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib $(PORT_ECO)/tdec_port_typical.lib \
+                $(PORT_ECO)/tdec_port_fast.lib
+port-eco-image: $(PORT_ECO)/eco.png
+
+PORT_ECO_ENV := BUILD_DIR=$(PORT_ECO) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC)
+
+$(ECO_RTL): $(ECO_SRC)/patched.stamp ;
+
+$(PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(PORT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/synth.v: $(PORT_ECO)/synth.stamp
+	$(call synthesize,tdec_port,$(PORT_ECO),$(PORT_SDC),$(ECO_RTL))
+
+# Kinds of the start layout's spare gates. The ties and flops are left out,
+# since the cone is a single predicate.
+$(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($$1 == "-" && $$2 ~ /^spare_/ && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< \
+	    | sort -u > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(ECO_CONE) tools/eco_cone.tcl FORCE
+	$(stamp)
+
+$(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
+	$(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(ECO_CONE))
+
+$(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v $(COMMON) \
+                       flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/eco.def $(PORT_ECO)/reports/eco_access.txt &: $(PORT_ECO)/eco.stamp
+	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
+
+# The ECO's database and netlist, its checks and the paths through the
+# patch, and the same paths on the start layout
+$(PORT_ECO)/eco.odb $(PORT_ECO)/eco.v &: $(PORT_ECO)/eco.def flow/tdec_port/eco_check.tcl
+	STAGE=eco DEF=$(PORT_ECO)/eco.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/eco_check.log)
+
+$(PORT_ECO)/reports/start_paths.txt: $(PORT_ECO)/reports/eco_access.txt flow/tdec_port/eco_check.tcl
+	STAGE=start DEF=$(PORT_ECO_START)/final.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/start_check.log)
+
+$(PORT_ECO)/eco.gds: $(PORT_ECO)/eco.def
+	$(call stream,tdec_port,$(PORT_ECO)/eco.def,$@,$(PORT_ECO)/logs/gds.log)
+
+$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib &: $(PORT_ECO)/views.stamp
+	CORNER=slow DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_slow.log)
+
+$(PORT_ECO)/tdec_port_typical.lib: $(PORT_ECO)/views.stamp
+	CORNER=typical DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_typical.log)
+
+$(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
+	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_fast.log)
+
+$(PORT_ECO)/eco.png: $(PORT_ECO)/eco.def flow/image.tcl
+	DEF=$(PORT_ECO)/eco.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
+
+# The whole sign-off of the ECO partition
+port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views
+	signoff run signoff/tdec_port_eco.toml $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
@@ -261,7 +354,6 @@ top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 # The functional change after release 1.1 lives in eco/ as patches, which are
 # applied to copies of rtl/, model/, tb/ and tests/, so that the base layouts
 # still build from the sources as released.
-ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*.sv tests/*.sv \
                           tests/lane_front/* tests/cases/*)
@@ -602,4 +694,4 @@ check-reset: $(RTL) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP)
+	rm -rf $(PORT) $(TOP) $(PORT_ECO)

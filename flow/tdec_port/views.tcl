@@ -8,7 +8,7 @@ source [file dirname [info script]]/../common.tcl
 # clock-to-output and hides hold misses at the top.
 set corner $::env(CORNER)
 read_views $corner
-read_db $build_dir/final.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
 
 # The driving cell on the clock pins would count into every arc of the model
 set source [open $::env(SDC)]
