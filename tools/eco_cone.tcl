@@ -2,11 +2,13 @@
 # eco_cone.tcl : synthesis of an ECO cone onto spare kinds
 # ============================================================================
 
-# Netlist, file of spare kinds, report folder, then the sources in read order
+# Netlist, file of spare kinds, report folder, period in ps (0 for area),
+# then the sources in read order
 set netlist    [lindex $argv 0]
 set kinds_file [lindex $argv 1]
 set report_dir [lindex $argv 2]
-set sources    [lrange $argv 3 end]
+set period     [lindex $argv 3]
+set sources    [lrange $argv 4 end]
 
 set_thread_count 4
 
@@ -53,9 +55,12 @@ set_port_buffer -none
 
 read_rtl -top tdec_marker_wrap {*}$sources
 
-# The cone sits on the lock's one-cycle path, so it is built for delay: the
-# period lies below its reach, and the synthesis aims at what it can reach.
-synthesize -period 150
+# A period below the cone's reach builds it for delay, and 0 for area
+if {$period > 0} {
+    synthesize -period $period
+} else {
+    synthesize
+}
 
 file mkdir $report_dir
 report_cell_usage         > $report_dir/cone_cells.txt
