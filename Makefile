@@ -183,25 +183,33 @@ $(PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(PORT_SDC) FORCE
 $(PORT_ECO)/synth.v: $(PORT_ECO)/synth.stamp
 	$(call synthesize,tdec_port,$(PORT_ECO),$(PORT_SDC),$(ECO_RTL))
 
-# Kinds of the start layout's spare gates. The ties and flops are left out,
-# since the cone is a single predicate.
+# Kinds of the gates of the lock's spare group in the start layout. Its
+# ties and flops are left out, since the cone is a single predicate.
+PORT_ECO_GROUP ?= spare_lock_
+
 $(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($$1 == "-" && $$2 ~ /^spare_/ && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< \
-	    | sort -u > $@.new
+	@awk -v group=$(PORT_ECO_GROUP) '/^COMPONENTS/,/^END COMPONENTS/ { \
+	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< | sort -u > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# The cone's period in ps, 0 to build it for area
+PORT_ECO_CONE_PERIOD ?= 150
+
 $(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(ECO_CONE) tools/eco_cone.tcl FORCE
-	$(stamp)
+	@mkdir -p $(@D)/logs
+	@echo "period $(PORT_ECO_CONE_PERIOD)" > $@.new
+	@sha256sum $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
-	$(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(ECO_CONE))
+	$(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO_CONE_PERIOD),$(ECO_CONE))
 
 $(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v $(COMMON) \
                        flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
 	$(stamp)
 
-$(PORT_ECO)/eco.def $(PORT_ECO)/reports/eco_access.txt &: $(PORT_ECO)/eco.stamp
+$(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def $(PORT_ECO)/reports/eco_access.txt &: $(PORT_ECO)/eco.stamp
 	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
 
@@ -233,8 +241,10 @@ $(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
 	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_fast.log)
 
-$(PORT_ECO)/eco.png: $(PORT_ECO)/eco.def flow/image.tcl
-	DEF=$(PORT_ECO)/eco.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
+# The patch alone: the cells around the spares, with the changed nets only
+$(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
+	DEF=$(PORT_ECO)/eco_patch.def IMAGE=$@ IMAGE_RESOLUTION=0.01 IMAGE_AREA="$$(cat $(PORT_ECO)/reports/eco_area.txt)" \
+	$(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
 
 # The whole sign-off of the ECO partition
 port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views

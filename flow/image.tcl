@@ -12,8 +12,11 @@ if {[info exists ::env(BOX_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Cells, blocks and pins only: the grid would cover the placement
-save_image -resolution $::env(IMAGE_RESOLUTION) \
+# Cells, blocks and pins only: the grid would cover the placement.
+# IMAGE_AREA, in um, draws a part of the level.
+set area {}
+if {[info exists ::env(IMAGE_AREA)]} { set area [list -area $::env(IMAGE_AREA)] }
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     [file normalize $::env(IMAGE)]

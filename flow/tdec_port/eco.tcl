@@ -346,30 +346,62 @@ set source [open $start_dir/final.def]
 set lines [split [read -nonewline $source] "\n"]
 close $source
 
+# The picture's DEF holds the changed nets alone
 set output [open $build_dir/eco.def w]
+set picture [open $build_dir/eco_patch.def w]
 set inside 0
 set skipping 0
 set replaced {}
 foreach line $lines {
     if {[regexp {^NETS (\d+) ;} $line -> count]} {
         puts $output "NETS [expr {$count + [dict size $new_nets]}] ;"
+        puts $picture "NETS [dict size $changed] ;"
         set inside 1
         continue
     }
     if {$inside && $line eq "END NETS"} {
-        foreach net [dict values $new_nets] { puts $output [dict get $routed [$net getName]] }
+        foreach net [dict values $new_nets] {
+            puts $output  [dict get $routed [$net getName]]
+            puts $picture [dict get $routed [$net getName]]
+        }
         set inside 0
     } elseif {$inside && [regexp {^\s*- (\S+)} $line -> name]} {
         set skipping [dict exists $changed $name]
         if {$skipping} {
-            puts $output [dict get $routed $name]
+            puts $output  [dict get $routed $name]
+            puts $picture [dict get $routed $name]
             lappend replaced $name
         }
     }
-    if {!$skipping} { puts $output $line }
+    if {!$skipping} {
+        puts $output $line
+        if {!$inside} { puts $picture $line }
+    }
     if {$skipping && [regexp {;\s*$} $line]} { set skipping 0 }
 }
 close $output
+close $picture
+
+# Area of the picture: the cells on the new nets, with a margin
+set left Inf
+set bottom Inf
+set right -Inf
+set top -Inf
+foreach net [dict values $new_nets] {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set left   [expr {min($left, [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set right  [expr {max($right, [$box xMax])}]
+        set top    [expr {max($top, [$box yMax])}]
+    }
+}
+set margin [expr {2 * $dbu}]
+set channel [open $report_dir/eco_area.txt w]
+puts $channel [lmap value [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]] {
+    format %.2f [expr {double($value) / $dbu}]
+}]
+close $channel
 
 set spliced [expr {[llength $replaced] + [dict size $new_nets]}]
 if {$spliced != [dict size $changed]} { error "eco: $spliced of [dict size $changed] changed nets written" }
