@@ -250,6 +250,34 @@ $(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
 port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views
 	signoff run signoff/tdec_port_eco.toml $(SIGNOFF_FLAGS)
 
+# The top keeps its final layout. Its reference is the patched RTL's
+# synthesis with the partition as a box on the ECO's view, and its GDS is
+# streamed again with the ECO partition's. The stream reads a copy of the
+# top's DEF, since it writes its technology file beside the DEF and finds
+# the LEFs from the DEF's real folder.
+TOP_PORT_ECO ?= $(BUILD)/tdec_top_eco
+
+.PHONY: top-port-eco-synth top-port-eco-gds top-port-eco-signoff
+
+top-port-eco-synth: $(TOP_PORT_ECO)/synth.v
+top-port-eco-gds:   $(TOP_PORT_ECO)/eco.gds
+
+$(TOP_PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_ECO)/tdec_port_slow.lib FORCE
+	$(stamp)
+
+$(TOP_PORT_ECO)/synth.v: $(TOP_PORT_ECO)/synth.stamp
+	BLACK_BOXES=tdec_port BOX_LIBERTY=$(PORT_ECO)/tdec_port_slow.lib \
+	$(call synthesize,tdec_top,$(TOP_PORT_ECO),$(TOP_SDC),$(ECO_RTL))
+
+$(TOP_PORT_ECO)/eco.gds: $(TOP)/eco.def $(PORT_ECO)/eco.gds $(PORT_ECO)/tdec_port.lef
+	@mkdir -p $(@D)/logs
+	cp $(TOP)/eco.def $(@D)/top.def
+	$(call stream_blocks,tdec_top,$(@D)/top.def,$@,$(@D)/logs/gds.log,$(PORT_ECO)/tdec_port.lef,$(PORT_ECO)/eco.gds)
+
+# The whole sign-off of the top on the ECO partition
+top-port-eco-signoff: $(TOP_PORT_ECO)/synth.v $(TOP_PORT_ECO)/eco.gds port-eco-views
+	signoff run signoff/tdec_top_eco.toml $(SIGNOFF_FLAGS)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -704,4 +732,4 @@ check-reset: $(RTL) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP) $(PORT_ECO)
+	rm -rf $(PORT) $(TOP) $(PORT_ECO) $(TOP_PORT_ECO)
