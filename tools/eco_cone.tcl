@@ -37,8 +37,10 @@ if {![llength $kinds]} { error "no spare kinds in $kinds_file" }
 # The mapper needs an inverter, a buffer and a two-input NAND or NOR. One
 # that the spares lack is left free, and the ECO stage refuses a cone that
 # uses it.
-foreach {pattern stand_in} {INVx* INVx1_ASAP7_75t_R BUFx* BUFx2_ASAP7_75t_R {N[AO][NR]2x*} NAND2x1_ASAP7_75t_R} {
-    if {![llength [lsearch -all -glob $kinds $pattern]]} { lappend kinds $stand_in }
+foreach {pattern stand_in} {{INVx*} INVx1_ASAP7_75t_R {BUFx*} BUFx2_ASAP7_75t_R {NAND2x* NOR2x*} NAND2x1_ASAP7_75t_R} {
+    set offered 0
+    foreach glob $pattern { incr offered [llength [lsearch -all -glob $kinds $glob]] }
+    if {!$offered} { lappend kinds $stand_in }
 }
 set barred {}
 foreach cell [get_lib_cells *] {
