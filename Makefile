@@ -193,8 +193,11 @@ $(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
 	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< | sort -u > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# The cone's period in ps, 0 to build it for area
-PORT_ECO_CONE_PERIOD ?= 150
+# The cone's period in ps, 0 to build it for area. At 150 ps the compare
+# took 91 ps in 55 cells, with 7 AOI22, 4 NAND2 and 10 OAI22 where P5's lock
+# group holds 5, 3 and 9. At 600 ps it fits the group in 53 cells, at
+# 172 ps against 191 ps built for area.
+PORT_ECO_CONE_PERIOD ?= 600
 
 $(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(ECO_CONE) tools/eco_cone.tcl FORCE
 	@mkdir -p $(@D)/logs
@@ -205,12 +208,13 @@ $(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(ECO_CONE) tools/eco_cone.t
 $(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
 	$(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO_CONE_PERIOD),$(ECO_CONE))
 
-$(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v $(COMMON) \
+$(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v \
+                       $(PORT_ECO)/spare_kinds.txt $(COMMON) \
                        flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
 	$(stamp)
 
 $(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def $(PORT_ECO)/reports/eco_access.txt &: $(PORT_ECO)/eco.stamp
-	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v $(PORT_ECO_ENV) \
+	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v KINDS=$(PORT_ECO)/spare_kinds.txt $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
 
 # The ECO's database and netlist, its checks and the paths through the

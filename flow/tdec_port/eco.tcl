@@ -133,11 +133,19 @@ set spares [free_spares]
 set offered [lmap {kind list} $spares { string cat $kind " " [llength $list] }]
 puts "eco: free spares [join $offered {, }]"
 
-# Missing kinds stop the stage before any change
+# A kind that the group does not offer, or too few free spares of a kind,
+# stop the stage before any change
+set source [open $::env(KINDS)]
+set offered_kinds [split [string trim [read $source]] "\n"]
+close $source
 set needed [dict create]
 foreach cell $cone { dict incr needed [lindex $cell 1] }
 set missing {}
 dict for {kind count} $needed {
+    if {$kind ni $offered_kinds} {
+        lappend missing "$kind is not a kind of the group"
+        continue
+    }
     set have [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
     if {$have < $count} { lappend missing "$kind needs $count, has $have" }
 }
