@@ -24,7 +24,7 @@ keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers",
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "R3-4 changes the partition alone, whose views and GDS the top takes as they come"
 
-# Not a cell or a wire of the top changes
+# The partition ECO adds, removes, sizes and moves no cell of the top
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -41,6 +41,7 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The partition's pins keep their shapes, so no top wire changes
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
