@@ -16,8 +16,6 @@ set_mode func
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
 # ECO database
 # ----------------------------------------------------------------------------
@@ -31,7 +29,7 @@ if {$stage eq "eco"} {
     set source [open $report_dir/eco_check_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $source]]
     close $source
-    set channel [open $report_dir/eco_routing.txt a]
+    set channel [open $report_dir/eco_checks.txt w]
     puts $channel "drc          $violations"
     puts $channel "antennas     [check_antennas -report_file $report_dir/eco_antennas.rpt]"
     puts $channel "wiring       [wiring_faults]"
