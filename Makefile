@@ -258,7 +258,8 @@ port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds po
 # synthesis with the partition as a box on the ECO's view, and its GDS is
 # streamed again with the ECO partition's. The stream reads a copy of the
 # top's DEF, since it writes its technology file beside the DEF and finds
-# the LEFs from the DEF's real folder.
+# the LEFs from the DEF's real folder. Make these with -o on the top's
+# eco.def too.
 TOP_PORT_ECO ?= $(BUILD)/tdec_top_eco
 
 .PHONY: top-port-eco-synth top-port-eco-gds top-port-eco-signoff
