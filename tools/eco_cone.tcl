@@ -2,13 +2,14 @@
 # eco_cone.tcl : synthesis of an ECO cone onto spare kinds
 # ============================================================================
 
-# Netlist, file of spare kinds, report folder, period in ps (0 for area),
-# then the sources in read order
+# Netlist, file of spare kinds, report folder, constraints, seed, then the
+# sources in read order
 set netlist    [lindex $argv 0]
 set kinds_file [lindex $argv 1]
 set report_dir [lindex $argv 2]
-set period     [lindex $argv 3]
-set sources    [lrange $argv 4 end]
+set sdc        [lindex $argv 3]
+set seed       [lindex $argv 4]
+set sources    [lrange $argv 5 end]
 
 set_thread_count 4
 
@@ -28,10 +29,15 @@ foreach vt {R L} {
 }
 read_liberty $libraries
 
-# Only the kinds that the spare cells offer
+# Only the kinds that the spare cells offer, each with its count
+set held [dict create]
 set source [open $kinds_file]
-set kinds [split [string trim [read $source]] "\n"]
+foreach line [split [string trim [read $source]] "\n"] {
+    lassign $line kind count
+    dict set held $kind $count
+}
 close $source
+set kinds [dict keys $held]
 if {![llength $kinds]} { error "no spare kinds in $kinds_file" }
 
 # The mapper needs an inverter, a buffer and a two-input NAND or NOR. One
@@ -57,14 +63,24 @@ set_port_buffer -none
 
 read_rtl -top tdec_marker_wrap {*}$sources
 
-# A period below the cone's reach builds it for delay, and 0 for area
-if {$period > 0} {
-    synthesize -period $period
-} else {
-    synthesize
-}
+# The constraints give each port the arrival of its net in the layout, so
+# that the late inputs get the short paths
+read_sdc $sdc
+synthesize -seed $seed
 
 file mkdir $report_dir
 report_cell_usage         > $report_dir/cone_cells.txt
 report_checks             > $report_dir/cone_paths.txt
+
+# Synthesis knows the kinds but not their counts, so a cone that needs more
+# cells of a kind than the spares hold is refused here, and another seed
+# may be drawn
+set used [dict create]
+foreach cell [get_cells *] { dict incr used [get_property $cell ref_name] }
+set short {}
+dict for {kind count} $used {
+    set free [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+    if {$count > $free} { lappend short "$count $kind against $free" }
+}
+if {[llength $short]} { error "cone of seed $seed does not fit the spares: [join $short {, }]" }
 write_netlist $netlist
