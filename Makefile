@@ -154,8 +154,9 @@ port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
 
 # R3-4 as a metal-only ECO of the final partition. The patched RTL is
 # synthesized as the reference netlist, the new wrap predicate is mapped
-# onto the kinds of spare cells that the partition carries, and eco.tcl
-# wires those spares into the routed database. Like top-eco, make it with
+# onto the kinds of spare cells that the partition carries, against the
+# arrival times of its inputs in the start layout, and eco.tcl wires those
+# spares into the routed database. Like top-eco, make it with
 # -o on the final partition files, or their stamps may start the earlier
 # stages again.
 PORT_ECO       ?= $(BUILD)/tdec_port_eco
@@ -190,42 +191,53 @@ PORT_ECO_GROUP ?= spare_lock_
 $(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@awk -v group=$(PORT_ECO_GROUP) '/^COMPONENTS/,/^END COMPONENTS/ { \
-	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< | sort -u > $@.new
+	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< \
+	    | sort | uniq -c | awk '{ print $$2, $$1 }' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# The cone's period in ps, 0 to build it for area. At 150 ps the compare
-# took 91 ps in 55 cells, with 7 AOI22, 4 NAND2 and 10 OAI22 where P5's lock
-# group holds 5, 3 and 9. At 600 ps it fits the group in 53 cells, at
-# 172 ps against 191 ps built for area.
-PORT_ECO_CONE_PERIOD ?= 600
+# The start layout's access nets, the paths through them and the cone's
+# constraints from their arrival times
+$(PORT_ECO)/start.stamp: $(PORT_ECO_START)/final.def flow/tdec_port/eco_check.tcl $(COMMON) \
+                         $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
 
-$(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(ECO_CONE) tools/eco_cone.tcl FORCE
+$(PORT_ECO)/cone.sdc $(PORT_ECO)/reports/eco_access.txt $(PORT_ECO)/reports/start_paths.txt &: $(PORT_ECO)/start.stamp
+	STAGE=start DEF=$(PORT_ECO_START)/final.def ACCESS=$(PORT_ECO)/reports/eco_access.txt \
+	CONE_SDC=$(PORT_ECO)/cone.sdc $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/start_check.log)
+
+# Seeds are drawn in turn until the cone fits the group
+PORT_ECO_CONE_SEEDS ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+
+$(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/cone.sdc $(ECO_CONE) tools/eco_cone.tcl FORCE
 	@mkdir -p $(@D)/logs
-	@echo "period $(PORT_ECO_CONE_PERIOD)" > $@.new
+	@echo "seeds $(PORT_ECO_CONE_SEEDS)" > $@.new
 	@sha256sum $(filter-out FORCE,$^) >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
-	$(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO_CONE_PERIOD),$(ECO_CONE))
+	@rm -f $@
+	@for seed in $(PORT_ECO_CONE_SEEDS); do \
+	    if $(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO)/cone.sdc,$$seed,$(ECO_CONE)); \
+	    then echo "cone: seed $$seed fits the spares"; break; fi; \
+	    grep -h 'does not fit' $(PORT_ECO)/reports/cone_seed$$seed.log; \
+	done; test -s $@
 
 $(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v \
-                       $(PORT_ECO)/spare_kinds.txt $(COMMON) \
+                       $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/reports/eco_access.txt $(COMMON) \
                        flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
 	$(stamp)
 
-$(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def $(PORT_ECO)/reports/eco_access.txt &: $(PORT_ECO)/eco.stamp
-	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v KINDS=$(PORT_ECO)/spare_kinds.txt $(PORT_ECO_ENV) \
+$(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def &: $(PORT_ECO)/eco.stamp
+	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v KINDS=$(PORT_ECO)/spare_kinds.txt \
+	ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
 
 # The ECO's database and netlist, its checks and the paths through the
-# patch, and the same paths on the start layout
+# patch
 $(PORT_ECO)/eco.odb $(PORT_ECO)/eco.v &: $(PORT_ECO)/eco.def flow/tdec_port/eco_check.tcl
 	STAGE=eco DEF=$(PORT_ECO)/eco.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/eco_check.log)
-
-$(PORT_ECO)/reports/start_paths.txt: $(PORT_ECO)/reports/eco_access.txt flow/tdec_port/eco_check.tcl
-	STAGE=start DEF=$(PORT_ECO_START)/final.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/start_check.log)
 
 $(PORT_ECO)/eco.gds: $(PORT_ECO)/eco.def
 	$(call stream,tdec_port,$(PORT_ECO)/eco.def,$@,$(PORT_ECO)/logs/gds.log)

@@ -12,21 +12,15 @@ set block [ord::get_db_block]
 # Access nets
 # ----------------------------------------------------------------------------
 
-# Synthesis keeps these nets of the lock by name, one for each port of the
-# cone. Repair may have buffered them, and the named net is then the one at
-# its driver.
-set cone_ports [dict create wrap_a u_pipe.u_lock.wrap_a]
-for {set bit 0} {$bit < 18} {incr bit} {
-    dict set cone_ports count\[$bit\]        u_pipe.u_lock.count\[$bit\]
-    dict set cone_ports spacing_last\[$bit\] u_pipe.u_lock.spacing_last\[$bit\]
+# The lock's access nets, one for each port of the cone, as the check of
+# the start layout found them
+set cone_ports [dict create]
+set source [open $::env(ACCESS)]
+foreach line [split [string trim [read $source]] "\n"] {
+    lassign $line port name
+    dict set cone_ports $port $name
 }
-set channel [open $report_dir/eco_access.txt w]
-dict for {port name} $cone_ports {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: access net $name not found" }
-    puts $channel "$port [$net getName]"
-}
-close $channel
+close $source
 set wrap_net [$block findNet [dict get $cone_ports wrap_a]]
 
 # ----------------------------------------------------------------------------
@@ -136,7 +130,7 @@ puts "eco: free spares [join $offered {, }]"
 # A kind that the group does not offer, or too few free spares of a kind,
 # stop the stage before any change
 set source [open $::env(KINDS)]
-set offered_kinds [split [string trim [read $source]] "\n"]
+set offered_kinds [lmap line [split [string trim [read $source]] "\n"] { lindex $line 0 }]
 close $source
 set needed [dict create]
 foreach cell $cone { dict incr needed [lindex $cell 1] }
