@@ -42,11 +42,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The 36 access nets, the 53 nets of the cone, wrap_a and the 21 tie nets
+# The 36 access nets, the 54 nets of the cone, wrap_a and the 22 tie nets
 # that spare inputs left. Every other net keeps its wires.
 [[goal]]
 figure = "nets_rerouted"
-max    = 111
+max    = 113
 
 # ----------------------------------------------------------------------------
 # Modes
