@@ -22,6 +22,7 @@ P1   final    +26.0      0    +33.4    +12.3    -69.7       160       0    7,354
 P2   final    +20.6      0    +27.9    +6.2     +5.3        1         0    7,311 um2   slack and electrical pass
 P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246 um2   whole sign-off, 25 pass, 2 fail
 P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
+P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets routed again
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
 2 Top tdec_top
