@@ -8,6 +8,7 @@ include tools/equivalence.mk
 BUILD    := build
 PORT     := $(BUILD)/tdec_port
 TOP      := $(BUILD)/tdec_top
+ECO_SRC  := $(BUILD)/eco/src
 
 PACKAGE  := rtl/tdec_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
@@ -164,6 +165,153 @@ port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
 	signoff run signoff/tdec_port.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
+# Partition ECO
+# ----------------------------------------------------------------------------
+
+# R3-4 as a metal-only ECO of the final partition. The patched RTL is
+# synthesized as the reference netlist, the new wrap predicate is mapped
+# onto the kinds of spare cells that the partition carries, against the
+# arrival times of its inputs in the start layout, and eco.tcl wires those
+# spares into the routed database. Like top-eco, make it with
+# -o on the final partition files, or their stamps may start the earlier
+# stages again.
+PORT_ECO       ?= $(BUILD)/tdec_port_eco
+PORT_ECO_START ?= $(PORT)
+ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_CONE       := $(ECO_SRC)/rtl/tdec_pkg.sv eco/tdec_marker_wrap.sv
+
+.PHONY: port-eco-synth port-eco-cone port-eco port-eco-gds port-eco-views port-eco-image port-eco-signoff
+
+port-eco-synth: $(PORT_ECO)/synth.v
+port-eco-cone:  $(PORT_ECO)/cone.v
+port-eco:       $(PORT_ECO)/eco.odb $(PORT_ECO)/reports/start_paths.txt
+port-eco-gds:   $(PORT_ECO)/eco.gds
+port-eco-views: $(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib $(PORT_ECO)/tdec_port_typical.lib \
+                $(PORT_ECO)/tdec_port_fast.lib
+port-eco-image: $(PORT_ECO)/eco.png
+
+PORT_ECO_ENV := BUILD_DIR=$(PORT_ECO) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC)
+
+$(ECO_RTL): $(ECO_SRC)/patched.stamp ;
+
+$(PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(PORT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/synth.v: $(PORT_ECO)/synth.stamp
+	$(call synthesize,tdec_port,$(PORT_ECO),$(PORT_SDC),$(ECO_RTL))
+
+# Kinds of the gates of the lock's spare group in the start layout. Its
+# ties and flops are left out, since the cone is a single predicate.
+PORT_ECO_GROUP ?= spare_lock_
+
+$(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@awk -v group=$(PORT_ECO_GROUP) '/^COMPONENTS/,/^END COMPONENTS/ { \
+	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< \
+	    | sort | uniq -c | awk '{ print $$2, $$1 }' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The start layout's access nets, the paths through them and the cone's
+# constraints from their arrival times
+$(PORT_ECO)/start.stamp: $(PORT_ECO_START)/final.def flow/tdec_port/eco_check.tcl $(COMMON) \
+                         $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/cone.sdc $(PORT_ECO)/reports/eco_access.txt $(PORT_ECO)/reports/start_paths.txt &: $(PORT_ECO)/start.stamp
+	STAGE=start DEF=$(PORT_ECO_START)/final.def ACCESS=$(PORT_ECO)/reports/eco_access.txt \
+	CONE_SDC=$(PORT_ECO)/cone.sdc $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/start_check.log)
+
+# Seeds are drawn in turn until the cone fits the group
+PORT_ECO_CONE_SEEDS ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+
+$(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/cone.sdc $(ECO_CONE) tools/eco_cone.tcl FORCE
+	@mkdir -p $(@D)/logs
+	@echo "seeds $(PORT_ECO_CONE_SEEDS)" > $@.new
+	@sha256sum $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
+	@rm -f $@
+	@for seed in $(PORT_ECO_CONE_SEEDS); do \
+	    if $(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO)/cone.sdc,$$seed,$(ECO_CONE)); \
+	    then echo "cone: seed $$seed fits the spares"; break; fi; \
+	    grep -h 'does not fit' $(PORT_ECO)/reports/cone_seed$$seed.log; \
+	done; test -s $@
+
+$(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v \
+                       $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/reports/eco_access.txt $(COMMON) \
+                       flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def &: $(PORT_ECO)/eco.stamp
+	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v KINDS=$(PORT_ECO)/spare_kinds.txt \
+	ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
+
+# The ECO's database and netlist, its checks and the paths through the
+# patch
+$(PORT_ECO)/eco.odb $(PORT_ECO)/eco.v &: $(PORT_ECO)/eco.def flow/tdec_port/eco_check.tcl
+	STAGE=eco DEF=$(PORT_ECO)/eco.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/eco_check.log)
+
+$(PORT_ECO)/eco.gds: $(PORT_ECO)/eco.def
+	$(call stream,tdec_port,$(PORT_ECO)/eco.def,$@,$(PORT_ECO)/logs/gds.log)
+
+$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+	$(stamp)
+
+$(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib &: $(PORT_ECO)/views.stamp
+	CORNER=slow DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_slow.log)
+
+$(PORT_ECO)/tdec_port_typical.lib: $(PORT_ECO)/views.stamp
+	CORNER=typical DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_typical.log)
+
+$(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
+	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_fast.log)
+
+# The patch alone: the cells around the spares, with the changed nets only
+$(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
+	DEF=$(PORT_ECO)/eco_patch.def IMAGE=$@ IMAGE_RESOLUTION=0.01 IMAGE_AREA="$$(cat $(PORT_ECO)/reports/eco_area.txt)" \
+	$(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
+
+# The whole sign-off of the ECO partition
+port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views
+	signoff run signoff/tdec_port_eco.toml $(SIGNOFF_FLAGS)
+
+# The top keeps its final layout. Its reference is the patched RTL's
+# synthesis with the partition as a box on the ECO's view, and its GDS is
+# streamed again with the ECO partition's. The stream reads a copy of the
+# top's DEF, since it writes its technology file beside the DEF and finds
+# the LEFs from the DEF's real folder. Make these with -o on the top's
+# eco.def too.
+TOP_PORT_ECO ?= $(BUILD)/tdec_top_eco
+
+.PHONY: top-port-eco-synth top-port-eco-gds top-port-eco-signoff
+
+top-port-eco-synth: $(TOP_PORT_ECO)/synth.v
+top-port-eco-gds:   $(TOP_PORT_ECO)/eco.gds
+
+$(TOP_PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_ECO)/tdec_port_slow.lib FORCE
+	$(stamp)
+
+$(TOP_PORT_ECO)/synth.v: $(TOP_PORT_ECO)/synth.stamp
+	BLACK_BOXES=tdec_port BOX_LIBERTY=$(PORT_ECO)/tdec_port_slow.lib \
+	$(call synthesize,tdec_top,$(TOP_PORT_ECO),$(TOP_SDC),$(ECO_RTL))
+
+$(TOP_PORT_ECO)/eco.gds: $(TOP)/eco.def $(PORT_ECO)/eco.gds $(PORT_ECO)/tdec_port.lef
+	@mkdir -p $(@D)/logs
+	cp $(TOP)/eco.def $(@D)/top.def
+	$(call stream_blocks,tdec_top,$(@D)/top.def,$@,$(@D)/logs/gds.log,$(PORT_ECO)/tdec_port.lef,$(PORT_ECO)/eco.gds)
+
+# The whole sign-off of the top on the ECO partition
+top-port-eco-signoff: $(TOP_PORT_ECO)/synth.v $(TOP_PORT_ECO)/eco.gds port-eco-views
+	signoff run signoff/tdec_top_eco.toml $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
@@ -277,7 +425,6 @@ top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
 # The functional change after release 1.1 lives in eco/ as patches, which are
 # applied to copies of rtl/, model/, tb/ and tests/, so that the base layouts
 # still build from the sources as released.
-ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*.sv tests/*.sv \
                           tests/lane_front/* tests/cases/*)
@@ -647,4 +794,4 @@ check-reset: $(RTL) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP)
+	rm -rf $(PORT) $(TOP) $(PORT_ECO) $(TOP_PORT_ECO)

@@ -2,12 +2,9 @@
 .. table.rst : layout and sign-off runs of both levels
 .. ============================================================================
 
-==========
 Run table
-==========
 
 1 Partition tdec_port
-=====================
 
 The runs of the partition are listed in the following table. Setup is at SS
 and hold at SS and FF in the functional mode unless stated, in ps, on
@@ -24,10 +21,10 @@ P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246
 P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
 P5   final    +39.3      0    +36.4    +11.6    +10.3       0         0    7,011 um2   spares and kept lock nets; sign-off
                                                                                        fails the record alone (wire length)
+P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets routed again
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
 2 Top tdec_top
-==============
 
 The runs of the top are listed in the following table, with the flow's own
 figures on extracted wires for R13 to R16 and at the named stage before
