@@ -258,19 +258,32 @@ $(PORT_ECO)/eco.odb $(PORT_ECO)/eco.v &: $(PORT_ECO)/eco.def flow/tdec_port/eco_
 $(PORT_ECO)/eco.gds: $(PORT_ECO)/eco.def
 	$(call stream,tdec_port,$(PORT_ECO)/eco.def,$@,$(PORT_ECO)/logs/gds.log)
 
-$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+# Sign-off's own extraction of the ECO partition, which its views are
+# timed on, as for the base partition
+PORT_ECO_EXTRACTION := $(PORT_ECO)/extraction
+PORT_ECO_EXTRACTED  := $(foreach corner,SS TT FF,$(PORT_ECO_EXTRACTION)/parasitics/$(corner).spef)
+
+$(PORT_ECO)/extraction.stamp: $(PORT_ECO)/eco.def signoff/tdec_port_eco.toml FORCE
+	$(stamp)
+
+$(PORT_ECO_EXTRACTED) &: $(PORT_ECO)/extraction.stamp
+	signoff run signoff/tdec_port_eco.toml --only parasitics --out $(PORT_ECO_EXTRACTION) -j $(SIGNOFF_CORES) \
+	    > $(PORT_ECO)/logs/extraction.log 2>&1
+	@for spef in $(PORT_ECO_EXTRACTED); do test -s $$spef || { echo "FAIL  extraction missing: $$spef"; exit 1; }; done
+
+$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(PORT_ECO_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
 	$(stamp)
 
 $(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib &: $(PORT_ECO)/views.stamp
-	CORNER=slow DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	CORNER=slow DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/SS.spef $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_slow.log)
 
 $(PORT_ECO)/tdec_port_typical.lib: $(PORT_ECO)/views.stamp
-	CORNER=typical DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	CORNER=typical DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/TT.spef $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_typical.log)
 
 $(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
-	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb $(PORT_ECO_ENV) \
+	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/FF.spef $(PORT_ECO_ENV) \
 	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_fast.log)
 
 # The patch alone: the cells around the spares, with the changed nets only
