@@ -21,7 +21,7 @@ TOP_SHIFT_SDC ?= constraints/tdec_top_shift.sdc
 COMMON   := flow/settings.tcl flow/common.tcl tools/router.tcl
 TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl flow/tdec_top/common.tcl tools/eco_repair.tcl
 
-.PHONY: synth floorplan scan place ci-flow ci clean FORCE signoff handoff \
+.PHONY: synth floorplan scan place ci-flow ci ci-eco clean FORCE signoff handoff \
         ci-model lane-bench ci-function ci-early ci-floorplan port-equivalence \
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
@@ -563,7 +563,7 @@ handoff-read:
 
 CI := $(BUILD)/ci
 
-CI_STEPS           := ci-model lane-bench ci-function ci-flow port-equivalence ci-early ci-floorplan
+CI_STEPS           := ci-model lane-bench ci-function ci-eco ci-flow port-equivalence ci-early ci-floorplan
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PORT_CHECKS     ?= lock,design
 SIGNOFF_CORES      := 8
@@ -601,6 +601,13 @@ ci-function:
 	test -s $(CI)/top_function/report.json
 	signoff run signoff/tdec_port.toml --only $(CI_PORT_CHECKS) --out $(CI)/port_function -j $(SIGNOFF_CORES)
 	test -s $(CI)/port_function/report.json
+
+# The ECO's sources: the patched model's own tests, and the patched bench on
+# the patched RTL, as the ECO partition's configuration runs them
+ci-eco: eco-sources
+	cd $(ECO_SRC)/model && python3 -m unittest
+	signoff run signoff/tdec_port_eco.toml --only design,bench --out $(CI)/port_eco_function -j $(SIGNOFF_CORES)
+	test -s $(CI)/port_eco_function/report.json
 
 # The router's database opens in no other tool, so the last stage of the
 # CI flow is written out as DEF and Verilog for the checks below.
