@@ -468,12 +468,18 @@ $(ECO_SRC)/patched.stamp: $(ECO_SRC)/inputs.stamp
 # figure to the committed record.
 SIGNOFF_FLAGS ?=
 
+# Release 1.2 carries the partition ECO, so the levels signed off are the
+# ECO partition and the top on its views, and the checks and hand-off read
+# those.
+ECO_LEVELS := PORT_SIGNED=$(BUILD)/signoff/tdec_port_eco TOP_SIGNED=$(BUILD)/signoff/tdec_top_eco \
+              PORT_VIEWS=$(PORT_ECO) PORT_FINAL=$(PORT_ECO)/eco.odb TOP_GDS=$(TOP_PORT_ECO)/eco.gds
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory port-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory port-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory top-port-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks $(ECO_LEVELS) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO_LEVELS) || status=1; \
 	exit $$status
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, from the final
@@ -487,7 +493,9 @@ HANDOFF      := $(BUILD)/handoff
 HANDOFF_PORT := $(HANDOFF)/tdec_port
 HANDOFF_TOP  := $(HANDOFF)/tdec_top
 PORT_FINAL   ?= $(PORT)/final.odb
+PORT_VIEWS   ?= $(PORT)
 TOP_FINAL    ?= $(TOP)/eco.odb
+TOP_GDS      ?= $(TOP_FINAL:.odb=.gds)
 
 .PHONY: handoff-views handoff-sdc handoff-read
 
@@ -497,9 +505,15 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-read
 
 # Each GDS is the one streamed from the database of its name
-PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.gds) $(PORT)/tdec_port.lef \
-                    $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib $(PORT)/tdec_port_fast.lib
-TOP_VIEWS_FINAL  := $(TOP_FINAL:.odb=.gds)
+PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.gds) $(PORT_VIEWS)/tdec_port.lef \
+                    $(PORT_VIEWS)/tdec_port_slow.lib $(PORT_VIEWS)/tdec_port_typical.lib \
+                    $(PORT_VIEWS)/tdec_port_fast.lib
+TOP_VIEWS_FINAL  := $(TOP_GDS)
+
+# The partition views that the top's layout was built on, which are the
+# final ones unless a partition ECO came after the top
+TOP_BUILT_ON ?= $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib \
+                $(PORT)/tdec_port_fast.lib
 
 # $(call older,FILE,THAN) fails when FILE is older than THAN
 older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
@@ -513,16 +527,16 @@ handoff-views:
 	done
 	@for file in $(PORT_VIEWS_FINAL); do $(call older,$$file,$(PORT_FINAL)); done
 	@for file in $(TOP_VIEWS_FINAL); do $(call older,$$file,$(TOP_FINAL)); done
-	@for file in $(filter %.lef %.lib,$(PORT_VIEWS_FINAL)); do $(call older,$(TOP_FINAL),$$file); done
-	@$(call older,$(TOP_FINAL:.odb=.gds),$(PORT_FINAL:.odb=.gds))
+	@for file in $(TOP_BUILT_ON); do $(call older,$(TOP_FINAL),$$file); done
+	@$(call older,$(TOP_GDS),$(PORT_FINAL:.odb=.gds))
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF)/logs
 	cp $(PORT_FINAL:.odb=.gds) $(HANDOFF_PORT)/tdec_port.gds
-	cp $(PORT)/tdec_port.lef $(HANDOFF_PORT)/tdec_port.lef
-	cp $(PORT)/tdec_port_slow.lib $(HANDOFF_PORT)/tdec_port_SS.lib
-	cp $(PORT)/tdec_port_typical.lib $(HANDOFF_PORT)/tdec_port_TT.lib
-	cp $(PORT)/tdec_port_fast.lib $(HANDOFF_PORT)/tdec_port_FF.lib
-	cp $(TOP_FINAL:.odb=.gds) $(HANDOFF_TOP)/tdec_top.gds
+	cp $(PORT_VIEWS)/tdec_port.lef $(HANDOFF_PORT)/tdec_port.lef
+	cp $(PORT_VIEWS)/tdec_port_slow.lib $(HANDOFF_PORT)/tdec_port_SS.lib
+	cp $(PORT_VIEWS)/tdec_port_typical.lib $(HANDOFF_PORT)/tdec_port_TT.lib
+	cp $(PORT_VIEWS)/tdec_port_fast.lib $(HANDOFF_PORT)/tdec_port_FF.lib
+	cp $(TOP_GDS) $(HANDOFF_TOP)/tdec_top.gds
 	cp $(LANE_REPORT) $(HANDOFF)/lanes.rst
 	@LEVEL=tdec_port DATABASE=$(PORT_FINAL) FOLDER=$(HANDOFF_PORT) \
 	$(call timer,scripts/handoff_layout.tcl,$(HANDOFF)/logs/layout_tdec_port.log); \
@@ -658,7 +672,7 @@ CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
 
 # $(call partition_view,CORNER)
-partition_view = $(PORT)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
+partition_view = $(PORT_VIEWS)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
 
 # $(call verdict,LOG,PATTERN) prints the log's verdict and figure lines and
 # keeps the status of the command before it
@@ -674,7 +688,7 @@ check-floorplan:
 	LEVEL=tdec_port DEF=$(PORT_LAYOUT) FLOORPLAN_REPORT=$(PORT)/reports/floorplan.txt CHAINS=1 FINAL=1 \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_port.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL|note) |FLOORPLAN' $(CHECKS)/floorplan_port.log; \
-	LEVEL=tdec_top DEF=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef CHAINS=1 FINAL=1 \
+	LEVEL=tdec_top DEF=$(TOP_LAYOUT) BOX_LEF=$(PORT_VIEWS)/tdec_port.lef CHAINS=1 FINAL=1 \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_top.log 2>&1 || status=1; \
 	grep -E '^(pass|FAIL|note) |FLOORPLAN' $(CHECKS)/floorplan_top.log; exit $$status
 
@@ -694,7 +708,7 @@ check-lanes: $(foreach corner,$(CORNERS),$(CHECKS)/lanes/port_$(corner).txt $(CH
 	python3 scripts/lane_report.py --partition $(CHECKS)/lanes/port_*.txt --top $(CHECKS)/lanes/top_*.txt \
 	    --input "partition layout=$(PORT_LAYOUT)" --input "partition constraints=$(PORT_SDC)" \
 	    $(foreach corner,$(CORNERS),--input "partition parasitics $(corner)=$(call parasitics,$(PORT_SIGNED),$(corner))") \
-	    --input "top layout=$(TOP_LAYOUT)" --input "partition abstract=$(PORT)/tdec_port.lef" \
+	    --input "top layout=$(TOP_LAYOUT)" --input "partition abstract=$(PORT_VIEWS)/tdec_port.lef" \
 	    $(foreach corner,$(CORNERS),--input "partition view $(corner)=$(call partition_view,$(corner))") \
 	    $(foreach corner,$(CORNERS),--input "top parasitics $(corner)=$(call parasitics,$(TOP_SIGNED),$(corner))") \
 	    --run "$(LANE_RUN)" --report $(LANE_REPORT)
@@ -708,7 +722,7 @@ $(CHECKS)/lanes/port_%.txt: FORCE
 $(CHECKS)/lanes/top_%.txt: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	@CORNER=$* DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(call partition_view,$*) \
+	@CORNER=$* DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT_VIEWS)/tdec_port.lef BOX_LIBERTY=$(call partition_view,$*) \
 	SPEF=$(call parasitics,$(TOP_SIGNED),$*) FIGURES=$@ \
 	$(call timer,scripts/lane_entry.tcl,$(@D)/top_$*.log); $(call verdict,$(@D)/top_$*.log,^lane )
 
@@ -768,7 +782,7 @@ check-vt:
 	@mkdir -p $(CHECKS)/vt
 	@LEVEL=tdec_port DATABASE=$(PORT_LAYOUT) \
 	$(call timer,scripts/vt_share.tcl,$(CHECKS)/vt/tdec_port.log); $(call verdict,$(CHECKS)/vt/tdec_port.log,^tdec_port )
-	@LEVEL=tdec_top DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT)/tdec_port.lef \
+	@LEVEL=tdec_top DATABASE=$(TOP_LAYOUT) BOX_LEF=$(PORT_VIEWS)/tdec_port.lef \
 	$(call timer,scripts/vt_share.tcl,$(CHECKS)/vt/tdec_top.log); $(call verdict,$(CHECKS)/vt/tdec_top.log,^tdec_top )
 
 # The kit's registers and latches update in zero time. In Verilator a flop
