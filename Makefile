@@ -180,7 +180,8 @@ PORT_ECO_START ?= $(PORT)
 ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_CONE       := $(ECO_SRC)/rtl/tdec_pkg.sv eco/tdec_marker_wrap.sv
 
-.PHONY: port-eco-synth port-eco-cone port-eco port-eco-gds port-eco-views port-eco-image port-eco-signoff
+.PHONY: port-eco-synth port-eco-cone port-eco port-eco-gds port-eco-views port-eco-image port-eco-signoff \
+        port-eco-spares-image
 
 port-eco-synth: $(PORT_ECO)/synth.v
 port-eco-cone:  $(PORT_ECO)/cone.v
@@ -290,6 +291,14 @@ $(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
 $(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
 	DEF=$(PORT_ECO)/eco_patch.def IMAGE=$@ IMAGE_RESOLUTION=0.01 IMAGE_AREA="$$(cat $(PORT_ECO)/reports/eco_area.txt)" \
 	$(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
+
+# The whole partition with its spare groups outlined and the spares that
+# the ECO took filled in red
+port-eco-spares-image: $(PORT_ECO)/spares.png
+
+$(PORT_ECO)/spares.png: $(PORT_ECO)/eco.def $(PORT_ECO)/eco.stamp scripts/spares_picture.py
+	python3 scripts/spares_picture.py --def $(PORT_ECO)/eco.def --lef $(GDS_LEFS) \
+	    --used $(PORT_ECO)/reports/eco_spares.txt --image $@ > $(PORT_ECO)/logs/spares_image.log 2>&1
 
 # The whole sign-off of the ECO partition
 port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views

@@ -35,10 +35,15 @@ skid      ``u_pipe.u_skid.control*``,  19     2.71        x 218-220, y 44-46   s
 ties      TIELOx1, 8 pins each         54     2.35        beside their loads
 ========  ===========================  =====  ==========  ===================  ===================
 
-The picture ``tdec_port_spares.png`` marks the five blocks on the placed
-partition. All lie in the pipeline's logic east of the FIFO fences, none in
-an empty area or a fence, and the lock's block stands right above the
-context pins at the south-east.
+The picture below (``make port-eco-spares-image``, drawn from the ECO
+partition's DEF) outlines the five blocks on the partition and fills in red
+the spares that the ECO of release 1.2 took. All lie in the pipeline's logic
+east of the FIFO fences, none in an empty area or a fence, and the lock's
+block stands right above the context pins at the south-east.
+
+.. image:: tdec_port_eco_spares.png
+   :width: 600
+   :alt: the partition's cells with the five spare groups outlined and the ECO's cells in red
 
 2 What failed on the way
 ========================
