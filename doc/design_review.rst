@@ -14,8 +14,10 @@ and worked concrete cases through it. Findings DR-1 to DR-17 come from that
 review. Cases R2-1 to R2-5 came up in later work that changed the
 architecture, and were reviewed in the same way. Cases R3-1 to R3-7 came up
 in the closure work, from simulations of the frozen RTL against the interface
-document, from the surviving mutants and from flat timing. Testbench runs are named as
-the testbench names them, and flow checks by their script.
+document, from the surviving mutants and from flat timing. Cases R4-1 to
+R4-3 came up in release 1.2's comparison of the partition's views with flat
+timing. Testbench runs are named as the testbench names them, and flow
+checks by their script.
 
 The findings are listed in the following table.
 
@@ -118,10 +120,12 @@ R3-3    A framing or profile change keeps the           minor     None in the fr
         channel's lock and descrambler state, so the              a resync of the port after such a change
         first 58 bits under the new framing can be                (section 11.5).
         wrong with no error block.
-R3-4    A shorter marker spacing written to a locked    minor     None in the frozen RTL. The interface states    none
-        channel whose count already exceeds it lets               the outcome (section 11.5), and a resync
-        the count run to 2^18, passing markers as data            restarts the channel cleanly.
-        until then.
+R3-4    A shorter marker spacing written to a locked    minor     Fixed in release 1.2 by an ECO of the           marker_spacing, ECO
+        channel whose count already exceeds it lets               partition: a count at or beyond the last        sign-off of both levels
+        the count run to 2^18, passing markers as data            position is followed by position 0, so the
+        until then.                                               next block is checked (interface, section
+                                                                  11.5). The patch is made in metal alone on
+                                                                  the marker lock's spare cells.
 R3-5    The partition's views carried no OCV, and the   serious   Views written with the partition's OCV, and     flat timing
         top padded hold at map_ready to 15 ps, so flat            hold into the partitions repaired only to 7 ps
         timing failed setup by 33.7 ps where each                 at the top.
@@ -137,4 +141,18 @@ R3-7    Three mutants survive: a status clear compare   minor     Each needs an 
         step on lane 5 that shows only when a lane                sweep visits come at most 138 cycles apart,
         clock stops through a reset.                              and the drop step needs the stopped clock of
                                                                   R3-1. Listed as survivors.
+R4-1    The top read release 1.1's map_ready hold 18    minor     The view is within 0.6 ps of flat timing when   view correlation check
+        ps kinder than flat timing. The top's port                both count from the same register. The top's
+        budgets count from a top register whose clock             buffer at each map_ready pin stays, and flat
+        arrives 19.3 ps after flat timing's reference.            timing gives the figure.
+R4-2    The partition's views were timed on the         minor     The views are timed on sign-off's extraction    view correlation check
+        router's extraction, and read settings and                of the partition. Lane and pcfg_ready hold
+        lane hold up to 34.4 ps kinder than flat                  stay up to 12.4 ps kinder, since a view pin
+        timing.                                                   holds its wire as capacitance alone (listed).
+R4-3    In shift mode scan_clk reaches the partitions   serious   None yet. No partition pin is timed through     view correlation check,
+        122 to 712 ps after the block pin and the                 the views in shift mode, so sign-off does not   listed open
+        top's registers about 825 ps after it. Flat               see it. Lockup latches where the chains
+        timing reads shift hold at -27.4 ps on the                enter the top from each partition, and a
+        scan_out ports and -134.0 ps on the lane                  shift-mode hold repair on flat timing, are
+        reset removal.                                            the planned fix.
 ======  ==============================================  ========  ==============================================  ==========================
