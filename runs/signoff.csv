@@ -14,17 +14,17 @@ tdec_port,synth_cells,32948
 tdec_port,timed_endpoints,45835
 tdec_port,wire_length_um,368133
 tdec_top,bench_blocks_per_cycle,16
-tdec_top,cell_area_um2,5469.13
+tdec_top,cell_area_um2,5511.39
 tdec_top,core_area_um2,143042
 tdec_top,die_area_um2,143933
 tdec_top,die_aspect,2.00636
 tdec_top,excepted_endpoints,54
 tdec_top,exceptions,9
-tdec_top,hold_slack_ns,0.009007
+tdec_top,hold_slack_ns,0.011945
 tdec_top,max_delays_ns,0.941
 tdec_top,period_ns,0.941
-tdec_top,power_mw,433.971
-tdec_top,setup_slack_ns,0.02779
-tdec_top,synth_cells,23273
-tdec_top,timed_endpoints,37341
-tdec_top,wire_length_um,618540
+tdec_top,power_mw,429.39
+tdec_top,setup_slack_ns,0.027865
+tdec_top,synth_cells,23124
+tdec_top,timed_endpoints,37373
+tdec_top,wire_length_um,599517
