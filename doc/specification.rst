@@ -749,27 +749,30 @@ synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
 the estimate of 25,000 cells is corrected to about 33,000.
 
 The placed cells of both levels are listed by kind in the following table,
-from partition run P4 and the top's runs R31 (release 1.1) and R27 (release
-1.0) after their ECO (``scripts/cell_kinds.tcl``). Taps and fill are left out
-of the totals. A hold cell is a delay cell that the hold repair named; the
-repair's plain buffers count as port buffers on a port's net and as logic
-elsewhere (22 in R31, 1,228 in R27).
+from partition run P5, which the ECO P5e leaves unchanged in count, and the
+top's runs R32 (release 1.2) and R31 (release 1.1, on P4) after their ECO
+(``scripts/cell_kinds.tcl``). Taps and fill are left out of the totals, and
+spare cells count with their tie cells. A hold cell is a delay cell that the
+hold repair named; the repair's plain buffers count as port buffers on a
+port's net and as logic elsewhere.
 
 ==================  ==================  ==================  ==================
-Kind                tdec_port (P4)      tdec_top own (R31)  tdec_top own (R27)
+Kind                tdec_port (P5)      tdec_top own (R32)  tdec_top own (R31)
 ==================  ==================  ==================  ==================
-logic               21,934              18,737              19,459
+logic               21,683              18,565              18,737
 registers           11,123              6,300               6,300
-port buffers        1,342               4,348               1,690
-repeaters           2,694               8,867               12,291
-hold cells          1,950               2,210               15,113
-clock tree          335                 283                 401
-total placed        39,378              40,745              55,254
+port buffers        1,317               4,386               4,348
+repeaters           2,685               9,106               8,867
+hold cells          1,984               1,955               2,210
+clock tree          296                 325                 283
+spares and ties     244                 242
+total placed        39,332              40,879              40,745
 ==================  ==================  ==================  ==================
 
-The block holds 8 x 39,378 + 40,745 = 355,769 placed cells in release 1.1
-(370,278 in release 1.0), against the statement's estimate of about 215,000
-(eight partitions of 25,000 and 15,000 in the top). The planned size is
+The block holds 8 x 39,332 + 40,879 = 355,535 placed cells in release 1.2
+(355,769 in release 1.1 and 370,278 in release 1.0), against the statement's
+estimate of about 215,000 (eight partitions of 25,000 and 15,000 in the
+top). The planned size is
 corrected to about 39,000 placed cells a partition and 41,000 in the top, for
 these reasons:
 
@@ -779,8 +782,8 @@ these reasons:
 * scan flops for every register, and port buffers on every partition pin,
 * repair and repeaters on the spine, where context, sweep and status wires
   run up to 500 um, and the output buffers of the 4,304 mapper output pins,
-* hold cells, about 1,950 in a partition (half of them on the lane inputs,
-  section 9.2) and about 2,200 in the top, most on output ports and on
+* hold cells, about 2,000 in a partition (half of them on the lane inputs,
+  section 9.2) and about 2,000 in the top, most on output ports and on
   partition outputs into top registers, which are clocked about 174 ps
   after the partition's clock pin at FF (records "Top: hold cells and flat
   timing" and "Top: hold repaired where it misses"; release 1.0 held

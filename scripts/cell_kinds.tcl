@@ -15,6 +15,7 @@ proc kind {inst} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^(FILLER|DECAP)} $cell] || [$master isBlock]} { return {} }
     if {[string match TAPCELL* $cell]} { return taps }
+    if {[string match spare_* $name]} { return spares }
     if {[string match HB* $cell] && [string match hold* $name]} { return hold }
     if {[$master isSequential] || [string match ICG* $cell]} { return registers }
     foreach iterm [$inst getITerms] {
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
 set total 0
 set total_area 0.0
 puts [format "%-14s %8s %11s" kind cells area_um2]
-foreach kind {logic registers "port buffers" repeaters hold "clock tree" taps} {
+foreach kind {logic registers "port buffers" repeaters hold "clock tree" spares taps} {
     set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
     set area  [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0}]
     puts [format "%-14s %8d %11.1f" $kind $count $area]
