@@ -149,10 +149,10 @@ R4-2    The partition's views were timed on the         minor     The views are 
         router's extraction, and read settings and                of the partition. Lane and pcfg_ready hold
         lane hold up to 34.4 ps kinder than flat                  stay up to 12.4 ps kinder, since a view pin
         timing.                                                   holds its wire as capacitance alone (listed).
-R4-3    In shift mode scan_clk reaches the partitions   serious   None yet. No partition pin is timed through     view correlation check,
+R4-3    In shift mode scan_clk reaches the partitions   minor     None yet. No partition pin is timed through     view correlation check,
         122 to 712 ps after the block pin and the                 the views in shift mode, so sign-off does not   listed open
-        top's registers about 825 ps after it. Flat               see it. Lockup latches where the chains
-        timing reads shift hold at -27.4 ps on the                enter the top from each partition, and a
-        scan_out ports and -134.0 ps on the lane                  shift-mode hold repair on flat timing, are
-        reset removal.                                            the planned fix.
+        top's registers about 825 ps after it. Flat               see these ends. The other negative ends are D
+        timing reads shift hold at -27.4 ps on the                inputs that shift does not load, and the
+        scan_out ports, against their 0 ns budget,                resets are held during shift, so no chain
+        and -134.0 ps on the lane reset removal.                  loses a bit at the block's own registers.
 ======  ==============================================  ========  ==============================================  ==========================
