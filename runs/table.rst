@@ -20,7 +20,7 @@ P2   final    +20.6      0    +27.9    +6.2     +5.3        1         0    7,311
 P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246 um2   whole sign-off, 25 pass, 2 fail
 P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
 P5   final    +39.3      0    +36.4    +11.6    +10.3       0         0    7,011 um2   spares and kept lock nets; sign-off
-                                                                                       fails the record alone (wire length)
+                                                                                       passes all but the record (wire length)
 P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets routed again
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
@@ -61,6 +61,7 @@ R30b  ECO on final                +30.2      0        +7.2     4         0      
 R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      40,745  16 ps on wires, ready buffers; 2,210 hold cells
 R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
 R31v  sign-off slack on R31       +25.7      0        +8.2     4         0      40,745  P4's views on sign-off's extraction; s-off figures
+R32   ECO on final, whole s-off   +26.0      0        +16.1    0         0      40,879  242 spares on P5; 26 pass, levels (P5's old row)
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
