@@ -183,20 +183,27 @@ violation, no antenna fault and no open or dead end.
 6 Sign-off
 ==========
 
-On P5, frozen, equiv, slack, electrical and goals passed. Equiv proved 688
-outputs and 11,112 registers of the ECO's netlist equal to the patched RTL's
-synthesis, with ``scan_en`` held at 0.
+The whole sign-off of P5e with ``--record``, with the verification branch's
+bench and model patches, passed every check (figures from its report)::
 
-The whole sign-off of the draft's ECO with the second cone, with the
-verification branch's bench and model patches, passed 28 checks (bench,
-gatesim, mutants, coverage, drc, lvs, ir and power among them) and failed
-record alone, since ``runs/signoff.csv`` has no row for the ECO yet::
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+             nets_rerouted=113 cell_area_um2=6973.1 power_mw=30.81
+             ir_drop_pct=0.408 setup_slack_ns=0.036373 hold_slack_ns=0.006137
+    SIGNOFF PASS tdec_port_eco: 28 passed; not applicable: macros, antenna,
+             rebuilt, levels, faults, record
+
+Equiv proved 688 outputs and 11,112 registers of the ECO's netlist equal to
+the patched RTL's synthesis, with ``scan_en`` held at 0. The frozen check,
+the layout checks (placement, grid, routing, lvs, drc) and slack, electrical
+and goals had passed on the same layout in runs of their own.
+
+An earlier whole run without ``--record``, on the draft's ECO with the second
+cone, passed the same 28 checks and failed record alone, since
+``runs/signoff.csv`` had no row for the ECO then::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for tdec_port_eco: run once
             with --record, and commit it
-    SIGNOFF FAIL tdec_port_eco (not signed off): 28 passed; failed: record;
-            not applicable: macros, antenna, rebuilt, levels, faults
 
 7 Open and unchecked
 ====================
