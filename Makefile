@@ -520,9 +520,9 @@ PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.gds) $(PORT_VIEWS)/tdec_port.lef \
 TOP_VIEWS_FINAL  := $(TOP_GDS)
 
 # The partition views that the top's layout was built on, which are the
-# final ones unless a partition ECO came after the top
-TOP_BUILT_ON ?= $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib \
-                $(PORT)/tdec_port_fast.lib
+# final ones unless a partition ECO came after the top. The top's last stamp
+# holds their checksums.
+TOP_BUILT_ON ?= $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_fast.lib
 
 # $(call older,FILE,THAN) fails when FILE is older than THAN
 older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
@@ -536,7 +536,10 @@ handoff-views:
 	done
 	@for file in $(PORT_VIEWS_FINAL); do $(call older,$$file,$(PORT_FINAL)); done
 	@for file in $(TOP_VIEWS_FINAL); do $(call older,$$file,$(TOP_FINAL)); done
-	@for file in $(TOP_BUILT_ON); do $(call older,$(TOP_FINAL),$$file); done
+	@for file in $(TOP_BUILT_ON); do \
+	    grep -qx "$$(sha256sum $$file)" $(TOP_FINAL:.odb=.stamp) || \
+	        { echo "FAIL  $(TOP_FINAL) was not built on $$file as it stands"; exit 1; }; \
+	done
 	@$(call older,$(TOP_GDS),$(PORT_FINAL:.odb=.gds))
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF)/logs

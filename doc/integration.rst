@@ -23,18 +23,18 @@ interface, and the sizes, clock trees and power grid are derived in the
 Chixoy-TDEC specification. The partition is signed off. The top passes every
 check of the sign-off command but two that the command cannot judge on the
 abutted lane pins, so **the block is not signed off** under the release bars,
-and section 11 lists what is open.
+and section 12 lists what is open.
 
 2 Outline
 =========
 
 The block keeps the area of the outline frozen with the RTL and is twice as
 tall as wide, as the Chixoy-TDEC specification derives in section 8.1. The
-outline handed off (the top's run R31 on the partition's run P4) is listed in
+outline handed off (the top's run R32 on the partition's ECO run P5e) is listed in
 the following table, with the positions derived from the floorplan script.
 
 ==================================  ==========================
-Figure                              R31 on P4
+Figure                              R32 on P5e
 ==================================  ==========================
 block width                         267.840 um
 block height                        537.384 um
@@ -109,7 +109,7 @@ pitch of one layer, which follows from the outline, is listed in the following
 table.
 
 =====================================  ==================
-Pins                                   R31 on P4
+Pins                                   R32 on P5e
 =====================================  ==================
 lane pins, M4 or M6                    0.204 um
 mapper pins, M4 or M6                  0.200 um
@@ -225,21 +225,19 @@ parasitics.
 ==================================  ===============  ==============================  ==================
 Figure                              Limit            Measured                        Run
 ==================================  ===============  ==============================  ==================
-core_clk insertion to the           at most 595 ps   452.4 to 500.4 ps at SS         flat timing, R31
-partition registers                                                                  on P4
-core_clk insertion to the top's     at most 595 ps   438.7 to 525.2 ps at SS         flat timing, R31
-registers                                                                            on P4
-core_clk skew across both levels    at most 100 ps   86.5 ps at SS, 68.4 ps at FF    flat timing, R31
-                                                                                     on P4
-core_clk insertion inside the                        213 ps at SS, skew 69 ps        P4
-partition
-lane insertion from the pin         at most 350 ps   160 / 159 ps SS, 91 / 93 FF     per-lane report
-lane skew at the capture flops      at most 80 ps    2.1 to 4.3 ps                   per-lane report
-setup at SS                         at least 0 ps    +37.3 ps partition, +27.8 ps    P4, R31
-                                                     top, flat +31.0 ps
-hold at SS and FF, both modes       at least 0 ps    +5.2 ps partition (shift, FF),  P4, R31
-                                                     +9.0 ps top, flat +33.3 (SS)
-                                                     and +8.0 ps (FF)
+core_clk insertion to the           at most 595 ps   456.0 to 486.1 ps at SS         flat timing, R32
+partition registers                                                                  on P5e
+core_clk insertion to the top's     at most 595 ps   425.1 to 505.3 ps at SS         flat timing, R32
+registers                                                                            on P5e
+core_clk skew across both levels    at most 100 ps   80.2 ps at SS, 56.5 ps at FF    flat timing, R32
+                                                                                     on P5e
+lane insertion from the pin         at most 350 ps   156 / 158 ps SS, 91 / 91 FF     per-lane report
+lane skew at the capture flops      at most 80 ps    2.7 to 3.4 ps                   per-lane report
+setup at SS                         at least 0 ps    +36.4 ps partition, @TOPSETUP@    P5e, R32
+                                                     top, flat +21.0 ps
+hold at SS and FF, both modes       at least 0 ps    +6.1 ps partition (shift, FF),  P5e, R32
+                                                     @TOPHOLD@ top, flat +36.3 (SS)
+                                                     and +11.1 ps (FF)
 ==================================  ===============  ==============================  ==================
 
 5 Power
@@ -286,10 +284,10 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      1.78% VDD, 1.78% VSS          R31
-static drop in a partition         at most 1%      0.53%                         P4
-power of the block                                 434.0 mW                      R31
-power of one partition                             31.4 mW                       P4
+static drop in the top             at most 2%      @TOPIR@          R32
+static drop in a partition         at most 1%      0.41% VDD, 0.38% VSS          P5e
+power of the block                                 @TOPPOWER@                      R32
+power of one partition                             30.8 mW                       P5e
 =================================  ==============  ============================  ==============
 
 6 M7 reserve
@@ -382,6 +380,16 @@ In shift mode the root mux of every tree selects ``scan_clk``, and
 low. Shift is timed with every scan port at 0 to 3.0 ns from the mean arrival
 of ``scan_clk``, and capture is timed in func mode.
 
+Shift is timed inside each level, but not across the partition pins. The
+partition's views hold no scan_clk arc, so the top's sign-off does not time
+a partition pin in shift. In shift ``scan_clk`` reaches the partitions 122
+to 712 ps after the block pin, one after another up the column, and the
+top's registers about 825 ps after it. Flat timing in shift reads hold down
+to -406.5 ps on D inputs, which shift does not load. On R31 it read the
+``scan_out`` ports at -27.4 ps against their 0 ns budget, and the lane reset
+removal at -134.0 ps with the resets held. The chip's scan timing should be
+judged flat across both levels.
+
 10 Hand-off views
 =================
 
@@ -410,7 +418,28 @@ is built, so the chip times the block flat from its netlists and parasitics,
 as the project's flat timing does. The register files have a typical view
 only, so every figure that rests on their timing or power is an estimate.
 
-11 Items not signed off
+11 Spare cells and ECOs
+=======================
+
+Both levels carry spare cells in their base layers, so that a late
+functional change costs metal and via masks only. The partition holds 190
+spare cells and 54 tie cells in five groups, beside the marker lock, the
+settings copy, the counter deltas, the status and the skid buffer, and the
+top holds 186 and 56 in twelve groups, beside the configuration decoder, the
+settings, each spine port's channel map, the status counters and the counter
+sweep. Every spare input is tied low, every output is open, and the spare
+flops are scan flops on the core_clk tree and in the chains. The kinds,
+counts and places are given in the Chixoy-TDEC specification, sections 8.4
+and 8.5.
+
+Release 1.2 is such a change. The fix of review item R3-4 (interface,
+section 11.5) is wired into 54 of the marker lock's spares in metal and vias
+alone, with no cell added, moved, resized or removed, and 113 nets routed
+again. The partition's base layers, pins, pin order, outline and clock tree
+are those of the base layout P5, and the top's database is unchanged. The
+views handed off are the ECO partition's, and the top is timed with them.
+
+12 Items not signed off
 =======================
 
 Every item that is not signed off is listed with its figure in the following

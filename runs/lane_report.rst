@@ -15,23 +15,23 @@ flops, and the skew across those flops.
 1 Run
 =====
 
-The figures were taken by ``make check-lanes`` at commit da9f613. The files
-that it read are listed in the following table.
+The figures were taken by ``make check-lanes`` at commit 14cd85b with local
+changes. The files that it read are listed in the following table.
 
-=======================  ==========================================  ============  ================
-Input                    File                                        SHA-256       Modified, UTC
-=======================  ==========================================  ============  ================
-partition layout         build/signoff/tdec_port/layout/final.def    2187da998a01  2026-12-22 17:00
-partition constraints    constraints/tdec_port_func.sdc              1b1d87e3d2c1  2026-12-22 16:56
-partition parasitics SS  build/signoff/tdec_port/parasitics/SS.spef  50300b91fa72  2026-12-22 17:00
-partition parasitics FF  build/signoff/tdec_port/parasitics/FF.spef  50300b91fa72  2026-12-22 17:00
-top layout               build/signoff/tdec_top/layout/final.def     95eca1f77698  2026-12-22 17:23
-partition abstract       build/tdec_port/tdec_port.lef               a6e5998ccb17  2026-12-22 17:00
-partition view SS        build/tdec_port/tdec_port_slow.lib          8e4d30dffe62  2026-12-22 17:00
-partition view FF        build/tdec_port/tdec_port_fast.lib          19159dcdcf1c  2026-12-22 17:00
-top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef   ebc97e705a35  2026-12-22 17:24
-top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef   ebc97e705a35  2026-12-22 17:24
-=======================  ==========================================  ============  ================
+=======================  ==============================================  ============  ================
+Input                    File                                            SHA-256       Modified, UTC
+=======================  ==============================================  ============  ================
+partition layout         build/signoff/tdec_port_eco/layout/final.def    f6ddd2eac03e  2026-12-23 00:55
+partition constraints    constraints/tdec_port_func.sdc                  1b1d87e3d2c1  2026-12-22 21:29
+partition parasitics SS  build/signoff/tdec_port_eco/parasitics/SS.spef  a94032e62f6c  2026-12-23 00:56
+partition parasitics FF  build/signoff/tdec_port_eco/parasitics/FF.spef  a94032e62f6c  2026-12-23 00:56
+top layout               build/signoff/tdec_top/layout/final.def         4b5cbb479dad  2026-12-23 00:10
+partition abstract       build/tdec_port_eco/tdec_port.lef               41e83b6e19e8  2026-12-23 00:21
+partition view SS        build/tdec_port_eco/tdec_port_slow.lib          c709cdb6c6bd  2026-12-23 00:21
+partition view FF        build/tdec_port_eco/tdec_port_fast.lib          528b8847675d  2026-12-23 00:22
+top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef       92d36468b2e3  2026-12-23 00:11
+top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef       92d36468b2e3  2026-12-23 00:11
+=======================  ==============================================  ============  ================
 
 2 Figures by level
 ==================
@@ -60,10 +60,10 @@ The partition's figures are listed in the following table, in ps.
 ====  ======  =====  ====  =========  ====  =====
 Lane  Corner  Setup  Hold  Insertion  Skew  Flops
 ====  ======  =====  ====  =========  ====  =====
-A     SS      262.9  76.2  159.7      2.1   264
-B     SS      254.9  95.9  159.4      3.9   264
-A     FF      413.1  24.6  91.4       2.3   264
-B     FF      411.3  28.4  92.7       4.3   264
+A     SS      249.6  82.1  156.0      3.1   264
+B     SS      282.5  79.0  157.9      2.7   264
+A     FF      421.1  23.1  90.7       3.4   264
+B     FF      423.8  24.3  90.9       2.9   264
 ====  ======  =====  ====  =========  ====  =====
 
 The top's wires from each lane pin to its partition pin are listed in the
@@ -116,38 +116,38 @@ most 80 ps across the 264 capture flops of a lane.
 ====  ====  ====  ======  =====  ====  =========  ====  =======
 Lane  Port  Side  Corner  Setup  Hold  Insertion  Skew  Verdict
 ====  ====  ====  ======  =====  ====  =========  ====  =======
-0     0     A     SS      262.9  76.2  159.7      2.1   PASS
-1     0     B     SS      254.9  95.9  159.4      3.9   PASS
-2     1     A     SS      262.9  76.2  159.7      2.1   PASS
-3     1     B     SS      254.9  95.9  159.4      3.9   PASS
-4     2     A     SS      262.9  76.2  159.7      2.1   PASS
-5     2     B     SS      254.9  95.9  159.4      3.9   PASS
-6     3     A     SS      262.9  76.2  159.7      2.1   PASS
-7     3     B     SS      254.9  95.9  159.4      3.9   PASS
-8     4     A     SS      262.9  76.2  159.7      2.1   PASS
-9     4     B     SS      254.9  95.9  159.4      3.9   PASS
-10    5     A     SS      262.9  76.2  159.7      2.1   PASS
-11    5     B     SS      254.9  95.9  159.4      3.9   PASS
-12    6     A     SS      262.9  76.2  159.7      2.1   PASS
-13    6     B     SS      254.9  95.9  159.4      3.9   PASS
-14    7     A     SS      262.9  76.2  159.7      2.1   PASS
-15    7     B     SS      254.9  95.9  159.4      3.9   PASS
-0     0     A     FF      413.1  24.6  91.4       2.3   PASS
-1     0     B     FF      411.3  28.4  92.7       4.3   PASS
-2     1     A     FF      413.1  24.6  91.4       2.3   PASS
-3     1     B     FF      411.3  28.4  92.7       4.3   PASS
-4     2     A     FF      413.1  24.6  91.4       2.3   PASS
-5     2     B     FF      411.3  28.4  92.7       4.3   PASS
-6     3     A     FF      413.1  24.6  91.4       2.3   PASS
-7     3     B     FF      411.3  28.4  92.7       4.3   PASS
-8     4     A     FF      413.1  24.6  91.4       2.3   PASS
-9     4     B     FF      411.3  28.4  92.7       4.3   PASS
-10    5     A     FF      413.1  24.6  91.4       2.3   PASS
-11    5     B     FF      411.3  28.4  92.7       4.3   PASS
-12    6     A     FF      413.1  24.6  91.4       2.3   PASS
-13    6     B     FF      411.3  28.4  92.7       4.3   PASS
-14    7     A     FF      413.1  24.6  91.4       2.3   PASS
-15    7     B     FF      411.3  28.4  92.7       4.3   PASS
+0     0     A     SS      249.6  82.1  156.0      3.1   PASS
+1     0     B     SS      282.5  79.0  157.9      2.7   PASS
+2     1     A     SS      249.6  82.1  156.0      3.1   PASS
+3     1     B     SS      282.5  79.0  157.9      2.7   PASS
+4     2     A     SS      249.6  82.1  156.0      3.1   PASS
+5     2     B     SS      282.5  79.0  157.9      2.7   PASS
+6     3     A     SS      249.6  82.1  156.0      3.1   PASS
+7     3     B     SS      282.5  79.0  157.9      2.7   PASS
+8     4     A     SS      249.6  82.1  156.0      3.1   PASS
+9     4     B     SS      282.5  79.0  157.9      2.7   PASS
+10    5     A     SS      249.6  82.1  156.0      3.1   PASS
+11    5     B     SS      282.5  79.0  157.9      2.7   PASS
+12    6     A     SS      249.6  82.1  156.0      3.1   PASS
+13    6     B     SS      282.5  79.0  157.9      2.7   PASS
+14    7     A     SS      249.6  82.1  156.0      3.1   PASS
+15    7     B     SS      282.5  79.0  157.9      2.7   PASS
+0     0     A     FF      421.1  23.1  90.7       3.4   PASS
+1     0     B     FF      423.8  24.3  90.9       2.9   PASS
+2     1     A     FF      421.1  23.1  90.7       3.4   PASS
+3     1     B     FF      423.8  24.3  90.9       2.9   PASS
+4     2     A     FF      421.1  23.1  90.7       3.4   PASS
+5     2     B     FF      423.8  24.3  90.9       2.9   PASS
+6     3     A     FF      421.1  23.1  90.7       3.4   PASS
+7     3     B     FF      423.8  24.3  90.9       2.9   PASS
+8     4     A     FF      421.1  23.1  90.7       3.4   PASS
+9     4     B     FF      423.8  24.3  90.9       2.9   PASS
+10    5     A     FF      421.1  23.1  90.7       3.4   PASS
+11    5     B     FF      423.8  24.3  90.9       2.9   PASS
+12    6     A     FF      421.1  23.1  90.7       3.4   PASS
+13    6     B     FF      423.8  24.3  90.9       2.9   PASS
+14    7     A     FF      421.1  23.1  90.7       3.4   PASS
+15    7     B     FF      423.8  24.3  90.9       2.9   PASS
 ====  ====  ====  ======  =====  ====  =========  ====  =======
 
 Every lane meets its limits at SS and FF.
