@@ -61,6 +61,11 @@ R30b  ECO on final                +30.2      0        +7.2     4         0      
 R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      40,745  16 ps on wires, ready buffers; 2,210 hold cells
 R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
 R31v  sign-off slack on R31       +25.7      0        +8.2     4         0      40,745  P4's views on sign-off's extraction; s-off figures
+R32a  ECO on final                +21.7      0        +16.0    4         0      40,710  spares on P4; flat skew 105.0 ps
+R32b  ECO on final                +25.5      0        +16.1    4         0      n/a     trees with no skew on purpose; flat skew 84.1 ps
+R32c  ECO on final                +23.3      0        +16.1    4         0      40,503  on the P5 draft; flat setup -8.0 ps in u_port3
+R32d  ECO on final                +22.2      0        +16.1    4         0      39,965  on P5, old views; s-off hold +4.4 ps
+R32p  ECO on final                +22.1      0        +16.1    4         0      39,988  R32d with partition ends padded to 22 ps
 R32   ECO on final, whole s-off   +26.0      0        +16.1    0         0      40,879  242 spares on P5; 26 pass, levels (P5's old row)
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
