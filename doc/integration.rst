@@ -233,10 +233,10 @@ core_clk skew across both levels    at most 100 ps   80.2 ps at SS, 56.5 ps at F
                                                                                      on P5e
 lane insertion from the pin         at most 350 ps   156 / 158 ps SS, 91 / 91 FF     per-lane report
 lane skew at the capture flops      at most 80 ps    2.7 to 3.4 ps                   per-lane report
-setup at SS                         at least 0 ps    +36.4 ps partition, @TOPSETUP@    P5e, R32
+setup at SS                         at least 0 ps    +36.4 ps partition, +27.9 ps    P5e, R32
                                                      top, flat +21.0 ps
 hold at SS and FF, both modes       at least 0 ps    +6.1 ps partition (shift, FF),  P5e, R32
-                                                     @TOPHOLD@ top, flat +36.3 (SS)
+                                                     +11.9 ps top, flat +36.3 (SS)
                                                      and +11.1 ps (FF)
 ==================================  ===============  ==============================  ==================
 
@@ -284,9 +284,9 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      @TOPIR@          R32
+static drop in the top             at most 2%      1.78% VDD, 1.79% VSS          R32
 static drop in a partition         at most 1%      0.41% VDD, 0.38% VSS          P5e
-power of the block                                 @TOPPOWER@                      R32
+power of the block                                 429.4 mW                      R32
 power of one partition                             30.8 mW                       P5e
 =================================  ==============  ============================  ==============
 
@@ -448,14 +448,22 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           partition SIGNOFF PASS. Top SIGNOFF OPEN: 27 checks    P4, R31,
-                           pass and two items stay open on the abutted lane       release run
-                           pins, so the top fails the release bars.
-abutted lane pins          sign-off cannot see the partition's port buffer        R31
+sign-off verdict           ECO partition SIGNOFF PASS. Top on its views SIGNOFF   P5e, R32
+                           OPEN: 26 checks pass, the two lane-pin items and the
+                           top's frozen table stay open as tool rows, so the top
+                           fails the release bars.
+abutted lane pins          sign-off cannot see the partition's port buffer        R32
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-thin margin                partition hold +5.2 ps (shift, FF)                     P4
+top's frozen table         the ECO leaves the top's database as it is, and the    R32
+                           frozen check refuses a start equal to the layout, so
+                           the top's frozen figures are not measured
+views against flat timing  the top reads map_ready hold up to 16.0 ps, lane       R32, P5e
+                           hold 9.5 ps and pcfg_ready hold 5.7 ps kinder than
+                           flat timing, and no partition pin in shift
+                           (section 9); flat timing is their figure
+thin margin                partition hold +6.1 ps (shift, FF)                     P5e
 map outputs at the top     the top's own setup reads the map outputs about 51 ps  R27
                            kinder than flat timing (section 4.4); flat timing
                            is their figure

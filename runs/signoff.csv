@@ -42,3 +42,18 @@ tdec_top,setup_slack_ns,0.027865
 tdec_top,synth_cells,23124
 tdec_top,timed_endpoints,37373
 tdec_top,wire_length_um,599517
+tdec_top_eco,bench_blocks_per_cycle,16
+tdec_top_eco,cell_area_um2,5511.39
+tdec_top_eco,core_area_um2,143042
+tdec_top_eco,die_area_um2,143933
+tdec_top_eco,die_aspect,2.00636
+tdec_top_eco,excepted_endpoints,54
+tdec_top_eco,exceptions,9
+tdec_top_eco,hold_slack_ns,0.011945
+tdec_top_eco,max_delays_ns,0.941
+tdec_top_eco,period_ns,0.941
+tdec_top_eco,power_mw,429.428
+tdec_top_eco,setup_slack_ns,0.027865
+tdec_top_eco,synth_cells,23225
+tdec_top_eco,timed_endpoints,37373
+tdec_top_eco,wire_length_um,599517
