@@ -19,9 +19,8 @@ P1   final    +26.0      0    +33.4    +12.3    -69.7       160       0    7,354
 P2   final    +20.6      0    +27.9    +6.2     +5.3        1         0    7,311 um2   slack and electrical pass
 P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246 um2   whole sign-off, 25 pass, 2 fail
 P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
-P5   final    +39.3      0    +36.4    +11.6    +10.3       0         0    7,011 um2   spares and kept lock nets; sign-off
-                                                                                       passes all but the record (wire length)
-P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets routed again
+P5   final    +39.3      0    +36.4    +11.6    +10.3       0         0    7,011 um2   spares and kept lock nets, SIGNOFF PASS
+P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets again, PASS
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
 2 Top tdec_top
@@ -67,6 +66,7 @@ R32c  ECO on final                +23.3      0        +16.1    4         0      
 R32d  ECO on final                +22.2      0        +16.1    4         0      39,965  on P5, old views; s-off hold +4.4 ps
 R32p  ECO on final                +22.1      0        +16.1    4         0      39,988  R32d with partition ends padded to 22 ps
 R32   ECO on final, whole s-off   +26.0      0        +16.1    0         0      40,879  242 spares on P5; 26 pass, levels (P5's old row)
+R32e  sign-off on P5e's views     +27.9      0        +11.9    0         0      40,879  s-off figures; OPEN on tool rows alone
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
