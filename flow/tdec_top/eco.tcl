@@ -123,6 +123,25 @@ foreach cell [get_cells scan_in_delay_*] {
 # met by 13 ps or more.
 repair_top_hold $top_routed_hold_margin
 
+# A partition output is launched on the trunk and captured behind the
+# register tree, whose upper levels sign-off extracts slower than the
+# router. Ends that partitions launch into the top's registers and register
+# files are padded to a wider margin, with every other start and the output
+# ports set aside meanwhile in both modes.
+set own_starts [concat [all_inputs] [get_cells [all_registers -cells] -filter "ref_name != tdec_port"]]
+foreach mode {func shift} {
+    set_mode $mode
+    set_false_path -hold -from $own_starts
+    set_false_path -hold -to [all_outputs]
+}
+repair_top_hold $top_partition_hold_margin
+foreach mode {func shift} {
+    set_mode $mode
+    unset_path_exceptions -hold -from $own_starts
+    unset_path_exceptions -hold -to [all_outputs]
+}
+set_mode func
+
 # ----------------------------------------------------------------------------
 # Slew on extracted wires
 # ----------------------------------------------------------------------------

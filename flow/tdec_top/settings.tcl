@@ -90,6 +90,13 @@ set top_slew_margin   15
 set top_hold_margin        0
 set top_routed_hold_margin 16
 
+# Ends launched by a partition lose more. On R32d, before this margin,
+# sign-off read u_port4/ctx_wr_data[9] into the spine 15.5 ps shorter than
+# the router and flat timing 16.2 ps shorter (+4.4 and +3.7 against
+# +19.9 ps), its capture clock 17 ps later behind the register tree, so the
+# ECO pads these ends to 22 ps.
+set top_partition_hold_margin 22
+
 # The register files' clock taps lie this far ahead of their nearest leaf's
 # input at SS, so that they are clocked before the registers that launch
 # their inputs (cts.tcl)
