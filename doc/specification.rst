@@ -441,7 +441,7 @@ metal alone.
 The status counters lie in the channels above ports 1 and 2, and the settings
 around the north-east corner of port 0, so the means of those two regions fall
 on a partition, and the legalizer takes their groups to the nearest free rows.
-In run R32 the spares and their 40 tie cells take 27.0 um2, about 0.5% of the
+In run R32p the spares and their 40 tie cells take 27.0 um2, about 0.5% of the
 top's own cell area.
 
 9 Clock trees

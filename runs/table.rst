@@ -61,6 +61,11 @@ R30   ECO on final                +42.6      0        +7.2     4         0      
 R30b  ECO on final                +30.2      0        +7.2     4         0      39,025  no hold on the placement; s-off hold -1.0 ps
 R31   ECO on final, whole s-off   +27.3      0        +16.1    4         0      40,745  16 ps on wires, ready buffers; 2,210 hold cells
 R31b  ECO on final                +30.0      0        +16.1    4         0      39,499  no hold on the placement; slew on a delay cell
+R32a  ECO on final, P4            +21.7      0        +16.0    4         0      40,710  186 spare cells; flat core_clk skew 105.0 ps
+R32b  ECO on final, P4            +25.5      0        +16.1    4         0      n/a     trees with no skew on purpose; skew 84.1 ps
+R32c  ECO on final, P5 draft      +23.3      0        +16.1    4         0      40,503  flat setup -8.0 ps inside u_port3
+R32d  ECO on final, P5            +22.2      0        +16.1    4         0      39,965  hold +4.4 ps at s-off, +3.7 ps flat, FF
+R32p  ECO on final, P5            +22.1      0        +16.1    4         0      39,988  partition ends padded to 22 ps; see record
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
