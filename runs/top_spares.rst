@@ -180,7 +180,8 @@ with R31's top netlist, with no top parasitics and with the partition's
 couplings zeroed. The final P5 does not show it (+30.2 ps flat on R32), and
 the cause was not traced. With the ECO partition P5e, flat setup on R32
 reads +21.0 ps on the same kind of path in u_port3 (select_history[1] to
-live_data[79]), whose count nets carry the ECO cone's new loads.
+live_data[79]), which runs through the marker lock's restart logic, whose
+count inputs now also load the ECO cone.
 
 7 Delay cells as slew buffers
 =============================
