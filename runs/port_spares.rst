@@ -142,9 +142,13 @@ every check but the record::
 The record holds P4's figures. P5's wires are 2.25% shorter, since the lane
 wires no longer run past the fence edge, and every other figure lies within
 2%. The record is renewed on the final layouts, so this run did not write
-it, and the miss stands in ``signoff/pending`` until then. The run was not
-repeated with the pending row, so a verdict of SIGNOFF OPEN is expected but
-was not seen. Sign-off's structure, equivalence and gate-level simulation
+it, and the miss stands in ``signoff/pending`` until then. A second whole
+run at commit 30fa258, on the same layout (rebuilt bit for bit) and with the
+pending row, read the same figures and the verdict::
+
+    SIGNOFF OPEN tdec_port (not signed off): 26 passed; open: record; not applicable:
+                 frozen, macros, antenna, rebuilt, levels, goals, faults
+ Sign-off's structure, equivalence and gate-level simulation
 checks needed no entry for the spare cells. The worst slew is 0.285 ns at a
 lane port buffer's input (P4 0.259 ns), under the 0.32 ns limit.
 
