@@ -148,7 +148,8 @@ pending row, read the same figures and the verdict::
 
     SIGNOFF OPEN tdec_port (not signed off): 26 passed; open: record; not applicable:
                  frozen, macros, antenna, rebuilt, levels, goals, faults
- Sign-off's structure, equivalence and gate-level simulation
+
+Sign-off's structure, equivalence and gate-level simulation
 checks needed no entry for the spare cells. The worst slew is 0.285 ns at a
 lane port buffer's input (P4 0.259 ns), under the 0.32 ns limit.
 
