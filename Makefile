@@ -513,11 +513,12 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-read
 
-# Each GDS is the one streamed from the database of its name
-PORT_VIEWS_FINAL := $(PORT_FINAL:.odb=.gds) $(PORT_VIEWS)/tdec_port.lef \
+# Each GDS is the one streamed from the DEF of its database's name, and the
+# abstract and timing views are written from the database itself
+PORT_GDS_FINAL   := $(PORT_FINAL:.odb=.gds)
+PORT_VIEWS_FINAL := $(PORT_VIEWS)/tdec_port.lef \
                     $(PORT_VIEWS)/tdec_port_slow.lib $(PORT_VIEWS)/tdec_port_typical.lib \
                     $(PORT_VIEWS)/tdec_port_fast.lib
-TOP_VIEWS_FINAL  := $(TOP_GDS)
 
 # The partition views that the top's layout was built on, which are the
 # final ones unless a partition ECO came after the top. The top's last stamp
@@ -527,15 +528,21 @@ TOP_BUILT_ON ?= $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_po
 # $(call older,FILE,THAN) fails when FILE is older than THAN
 older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
 
-# A view older than its database is left from an earlier layout. A top older
-# than the partition's abstract or timing views was built on an earlier
-# partition, and a top GDS older than the partition's merged an earlier one.
+# A view older than its database, or a GDS older than the DEF that it is
+# streamed from, is left from an earlier layout. The GDS is not held to the
+# database: where the database is read back from the DEF in a stage of its
+# own, as the partition ECO's is, the two are written side by side in either
+# order. A top older than the partition's abstract or timing views was built
+# on an earlier partition, and a top GDS older than the partition's merged an
+# earlier one.
 handoff-views:
-	@for file in $(PORT_FINAL) $(PORT_VIEWS_FINAL) $(TOP_FINAL) $(TOP_VIEWS_FINAL) $(LANE_REPORT); do \
+	@for file in $(PORT_FINAL) $(PORT_FINAL:.odb=.def) $(PORT_GDS_FINAL) $(PORT_VIEWS_FINAL) \
+	             $(TOP_FINAL) $(TOP_FINAL:.odb=.def) $(TOP_GDS) $(LANE_REPORT); do \
 	    test -s $$file || { echo "FAIL  hand-off input missing: $$file"; exit 1; }; \
 	done
 	@for file in $(PORT_VIEWS_FINAL); do $(call older,$$file,$(PORT_FINAL)); done
-	@for file in $(TOP_VIEWS_FINAL); do $(call older,$$file,$(TOP_FINAL)); done
+	@$(call older,$(PORT_GDS_FINAL),$(PORT_FINAL:.odb=.def))
+	@$(call older,$(TOP_GDS),$(TOP_FINAL:.odb=.def))
 	@for file in $(TOP_BUILT_ON); do \
 	    grep -qx "$$(sha256sum $$file)" $(TOP_FINAL:.odb=.stamp) || \
 	        { echo "FAIL  $(TOP_FINAL) was not built on $$file as it stands"; exit 1; }; \
