@@ -6,10 +6,232 @@
 Releases
 ========
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Run
+-------
+
+Release 1.2 is commit ff5d986. The release run was one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with ``build/``
+linked to an empty cache folder and the layout thread count pinned at 8. It
+built the base partition P5 and the base top R32, took the partition ECO
+P5e from P5 with the patches applied to copies of the sources, and streamed
+the top again with P5e's GDS. The DEF and netlist checksums of P5, P5e and
+R32, the synthesized netlists of both levels and of the patched RTL, and
+P5e's abstract and timing views equal those of the stage-by-stage runs. It
+then ran the sign-off command under the release bars on the ECO partition
+(tdec_port_eco) and on the top with P5e's views (tdec_top_eco), the
+project's own checks and the hand-off, both from the ECO'd databases. It
+took 79 minutes, from 04:33 to 05:52 UTC on 2026-12-23: about ten for
+the layout stages of both levels, 20 for the partition's sign-off, 45 for
+the top's and the rest for the checks and hand-off.
+
+A first release run, at 98f0cb3 from 03:12 to 04:29 UTC the same day,
+rebuilt the same layouts bit for bit and gave the same sign-off verdicts
+and check lines as below, but stopped at the hand-off with ``FAIL
+build/tdec_port_eco/eco.gds is older than build/tdec_port_eco/eco.odb``.
+The hand-off held each GDS to its database, but the ECO partition's
+database is read back from its DEF in a stage of its own, which ran beside
+the stream, and ended six seconds after it. Commit d740d88 holds each GDS
+to the DEF it is streamed from and the views to the database; a DEF
+touched after its GDS still fails the check. Commit ff5d986 adds a retry of
+the top's frozen table to its pending row (below). No layout, flow or
+sign-off configuration changed between the two runs.
+
+1.2 tdec_port_eco
+-----------------
+
+The ECO partition's verdict lines, with notes and the figures line left
+out::
+
+    signoff 1.6d: tdec_port_eco (block, asap7); logs in /var/cache/chixoy/rel12b/signoff/tdec_port_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  coverage     3 of 3 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  bench        17 of 17 items passed, 89 s
+    PASS  crossings    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  parasitics   3 of 3 items passed, 128 s
+    PASS  electrical   13 of 13 items passed, 129 s
+    PASS  slack        39 of 39 items passed, 133 s
+    PASS  corners      11 of 11 items passed, 135 s
+    PASS  frozen       5 of 5 items passed, 147 s
+    PASS  equiv        5 of 5 items passed, 188 s
+    PASS  lvs          7 of 7 items passed, 215 s
+    PASS  routing      6 of 6 items passed, 271 s
+    PASS  mutants      2 of 2 items passed, 279 s
+    PASS  drc          3 of 3 items passed, 427 s
+    PASS  rtl          5 of 5 items passed, 585 s
+    PASS  exceptions   3 of 3 items passed, 733 s
+    PASS  constrained  19 of 19 items passed, 734 s
+    PASS  clocks       16 of 16 items passed, 734 s
+    PASS  sdc          22 of 22 items passed, 736 s
+    PASS  power        5 of 5 items passed, 842 s
+    PASS  ir           2 of 2 items passed, 915 s
+    PASS  gatesim      24 of 24 items passed, 1206 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tdec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The ECO partition is signed off under the release bars, with its frozen
+table (cells added, removed, resized and moved 0, against P5) and the
+record of P5e's whole run.
+
+1.3 tdec_top_eco
+----------------
+
+The top's verdict lines on P5e's views, with notes and the figures line
+left out and long lines cut::
+
+    signoff 1.6d: tdec_top_eco (block, asap7); logs in /var/cache/chixoy/rel12b/signoff/tdec_top_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    ERROR frozen       0 of 1 items passed, 14 s
+            error run: frozen.start is the final layout itself [open: tool: the partition ECO leaves the top's database as it is, so files.def is the top'
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 24 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        31 of 31 items passed, 67 s
+    PASS  crossings    6 of 6 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  placement    4 of 4 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    FAIL  parasitics   0 of 3 items passed, 150 s
+            fail SS: 4256 of 51570 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[
+            fail TT: 4256 of 51570 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[
+            fail FF: 4256 of 51570 loaded nets have no or partial parasitics (unrouted or open?): lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[
+    FAIL  electrical   12 of 13 items passed, 150 s
+            fail port_buffers: 4240 ports meet logic with no buffer or pad between: lane0_chan[0], lane0_chan[1], lane0_chan[2], lane0_chan[3], lane0_cws 
+    PASS  corners      11 of 11 items passed, 150 s
+    PASS  slack        45 of 45 items passed, 151 s
+    PASS  grid         7 of 7 items passed, 182 s
+    PASS  rtl          6 of 6 items passed, 188 s
+    PASS  gatesim      24 of 24 items passed, 317 s
+    PASS  routing      6 of 6 items passed, 440 s
+    PASS  power        19 of 19 items passed, 446 s
+    PASS  macros       15 of 15 items passed, 452 s
+    PASS  ir           2 of 2 items passed, 598 s
+    PASS  lvs          7 of 7 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  drc          3 of 3 items passed, 1647 s
+    PASS  exceptions   3 of 3 items passed, 2656 s
+    PASS  clocks       10 of 10 items passed, 2656 s
+    PASS  constrained  19 of 19 items passed, 2665 s
+    PASS  sdc          36 of 36 items passed, 2669 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        4 of 9 items passed, 0 s
+            error cells_added: this run measured no figure cells_added; it has all_levels_cells, bench_blocks_per_cycle, bench_max_blocks_per_cycle, bench
+            error cells_removed: this run measured no figure cells_removed; it has all_levels_cells, bench_blocks_per_cycle, bench_max_blocks_per_cycle, b
+            error cells_resized: this run measured no figure cells_resized; it has all_levels_cells, bench_blocks_per_cycle, bench_max_blocks_per_cycle, b
+            error cells_moved: this run measured no figure cells_moved; it has all_levels_cells, bench_blocks_per_cycle, bench_max_blocks_per_cycle, bench
+            error nets_rerouted: this run measured no figure nets_rerouted; it has all_levels_cells, bench_blocks_per_cycle, bench_max_blocks_per_cycle, b
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL tdec_top_eco (not signed off): 27 passed; failed: frozen, parasitics, electrical, goals; not applicable: antenna, rebuilt, faults
+
+The failing items are the 'tool:' rows alone, which the release bars do not
+let stand: the lane pins that abut the partitions (parasitics and
+electrical, as in releases 1.0 and 1.1) and the top's frozen table with its
+five goals, which the frozen check refuses because the ECO leaves the top's
+DEF as it is. Each was tried again in this run and the first, with the same
+result. A start given as the top's database, in place of its DEF, was
+tried once on the stage-by-stage build and was refused too: sign-off's
+reader takes database schema 0.129, and the router writes 0.139. Every other
+check passes, and the record agrees with R32e's whole run on the same
+layout, which read SIGNOFF OPEN with 26 passed and these items open. The
+figures line gives setup +27.9 ps (func, SS), hold +11.9 ps (shift, FF),
+drop 1.79% and 429.43 mW.
+
+1.4 Project checks and hand-off
+-------------------------------
+
+The project's checks and the hand-off ended as follows, with the chain,
+lane, view-correlation class and slack lines left out::
+
+    FLOORPLAN CHECK PASS
+    FLOORPLAN CHECK PASS
+    PASS  16 lanes measured at SS
+    PASS  16 lanes measured at FF
+    PASS  16 lanes at SS and FF
+    note  6949 drivers without parasitics
+    PASS  core_clk insertion SS        505.3 ps, limit 595 ps
+    PASS  core_clk skew SS             80.2 ps over 65308 registers, limit 100 ps
+    PASS  flat setup SS                WNS 21.0 ps, TNS 0.0 ps
+    PASS  flat hold SS                 WNS 36.3 ps, TNS 0.0 ps
+    PASS  all passed
+    note  6949 drivers without parasitics
+    PASS  core_clk insertion FF        329.0 ps, limit 595 ps
+    PASS  core_clk skew FF             56.5 ps over 65308 registers, limit 100 ps
+    note  flat setup FF WNS 222.0 ps, TNS 0.0 ps (not a target)
+    PASS  flat hold FF                 WNS 11.1 ps, TNS 0.0 ps
+    PASS  all passed
+    PASS  SLVT share tdec_port         0.0% of 39332 cells, limit 25%
+    PASS  all passed
+    PASS  SLVT share tdec_top          0.0% of 40879 cells, limit 25%
+    PASS  all passed
+    PASS  2 chains traced in tdec_port, 11106 flops
+    PASS  16 chains traced in tdec_top, 95146 flops
+    PASS  2 chains shifted
+    PASS  16 chains shifted
+    PASS  204 cycles sampled from the end of reset, 0 with an unknown control output, reply of 2 words
+    PASS  4262 top lane nets, 532 partition lane pins, 0 faults
+    worst SS func  +178.6 ps, reset setup at u_port0/lane_rst_n[0], 0 pin checks untimed in the view
+    worst SS shift no pin timed in both, 21568 pin checks untimed in the view
+    worst FF func  +102.8 ps, reset setup at u_port3/rst_n, 0 pin checks untimed in the view
+    worst FF shift no pin timed in both, 21568 pin checks untimed in the view
+    FAIL  40 failed
+    PASS  tdec_port netlist and parasitics written to build/handoff/tdec_port
+    note  28 M7 reserve stripes left open in the abstract
+    PASS  tdec_top netlist and parasitics written to build/handoff/tdec_top
+    note  846 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_port func core_clk at u_pipe.s4_pair[196]$_DFF_P_/CLK, 0.1 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_port/tdec_port_func.sdc written
+    note  846 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_port shift scan_clk at u_pipe.s1_pair[88]$_DFF_P_/CLK, 10.1 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_port/tdec_port_shift.sdc written
+    note  181 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_top func core_clk at g_spine[1].u_spine.cnt_chan[0]$_SDFF_PP0_/CLK, 0.5 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_top/tdec_top_func.sdc written
+    note  181 drivers without parasitics, tie cells and unused outputs among them
+    note  tdec_top shift scan_clk at g_spine[1].u_spine.cnt_chan[0]$_SDFF_PP0_/CLK, 0.5 ps from the mean register arrival at worst
+    PASS  build/handoff/tdec_top/tdec_top_shift.sdc written
+    note  846 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_port func read back from build/handoff/tdec_port
+    note  846 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_port shift read back from build/handoff/tdec_port
+    note  181 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_top func read back from build/handoff/tdec_top
+    note  181 drivers without parasitics, tie cells and unused outputs among them
+    PASS  tdec_top shift read back from build/handoff/tdec_top
+
+Every project check passes but the comparison of the partition's views
+with flat timing, which fails 40 of its items (a class of pin at a corner,
+in a mode, for setup or hold), each class listed in ``signoff/pending``
+with its figure and cause (record
+"Partition views against flat timing"): in func, map_ready hold up to
+16.0 ps and map_data setup 15.6 ps kinder at FF, scan_out setup 15.4 ps at
+FF, lane hold 9.5 ps at SS and 5.2 ps at FF, pcfg_ready hold 5.7 ps at SS,
+and the reset checks up to 178.6 ps at SS and 102.8 ps at FF; in shift, no
+partition pin is timed through the views. The hand-off read both levels
+back in both modes.
+
+``make signoff`` ended with a non-zero status, from the top's sign-off
+under the release bars and the view comparison.
+
+2 Release 1.1
+=============
+
+2.1 Run
 -------
 
 Release 1.1 is commit da9f613. The release run was one ``make signoff
@@ -21,7 +243,7 @@ runs), ran the sign-off command under the release bars at each level, then
 the project's own checks and the hand-off. It took 80 minutes, from 16:56
 to 18:15 UTC on 2026-12-22.
 
-1.2 tdec_port
+2.2 tdec_port
 -------------
 
 The partition's verdict lines, with the figures line shortened and notes
@@ -65,7 +287,7 @@ left out::
     figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
     SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-1.3 tdec_top
+2.3 tdec_top
 ------------
 
 The top's verdict lines, with the figures line shortened, notes left out
@@ -118,7 +340,7 @@ partitions, which the release bars do not let stand. Every other check
 passes, and the record agrees with R31's whole run, which read SIGNOFF OPEN
 with 27 checks passed and those two open.
 
-1.4 Project checks and hand-off
+2.4 Project checks and hand-off
 -------------------------------
 
 The project's checks and the hand-off ended as follows (chain lines left
@@ -180,10 +402,10 @@ out)::
 ``make signoff`` ended with a non-zero status, from the top's sign-off under
 the release bars alone.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.0 is commit ba1fb98. The release run was one ``make signoff
@@ -194,7 +416,7 @@ DEF and netlist checksums equal those of the stage-by-stage runs), ran the
 sign-off command under the release bars at each level, then the project's own
 checks and the hand-off.
 
-2.2 tdec_port
+3.2 tdec_port
 -------------
 
 The partition's verdict lines, with the figures line shortened::
@@ -237,7 +459,7 @@ The partition's verdict lines, with the figures line shortened::
     figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
     SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-2.3 tdec_top
+3.3 tdec_top
 ------------
 
 The top's verdict lines, with the figures line shortened::
@@ -289,7 +511,7 @@ partitions, which the release bars do not let stand. Every other check
 passes, and the record agrees with R27's whole run, which read SIGNOFF OPEN
 with 27 checks passed and those two open.
 
-2.4 Project checks and hand-off
+3.4 Project checks and hand-off
 -------------------------------
 
 The project's checks and the hand-off ended as follows (chain lines left

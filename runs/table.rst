@@ -71,8 +71,9 @@ R32e  sign-off on P5e's views     +27.9      0        +11.9    0         0      
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, rebuilt P4 and R27 bit for bit at commit ba1fb98 (release
-1.0) and P4 and R31 at commit da9f613 (release 1.1); their verdicts are in
-the release record (Releases, sections 1 and 2).
+1.0), P4 and R31 at commit da9f613 (release 1.1), and P5, P5e and R32 at
+commit ff5d986 (release 1.2, which signs off P5e and R32 on P5e's views);
+their verdicts are in the release record (Releases, sections 1 to 3).
 
 The records of the runs that decided something are in this folder, and the
 pictures of the final layouts are tdec_port.png and tdec_top.png.
