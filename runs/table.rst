@@ -75,5 +75,19 @@ clean checkout, rebuilt P4 and R27 bit for bit at commit ba1fb98 (release
 commit ff5d986 (release 1.2, which signs off P5e and R32 on P5e's views);
 their verdicts are in the release record (Releases, sections 1 to 3).
 
+The release runs are listed in the following table, with the partition's
+and the top's verdicts under the release bars.
+
+=====  ========  ==========  ===========================  ==========================================================
+Run    Commit    Layouts     Verdicts                     Result
+=====  ========  ==========  ===========================  ==========================================================
+V10    ba1fb98   P4, R27     PASS 27; FAIL 28 passed      release 1.0; the top fails only its two tool rows
+V11    da9f613   P4, R31     PASS 27; FAIL 28 passed      release 1.1; the top fails only its two tool rows
+V12a   98f0cb3   P5e, R32    PASS 29; FAIL 27 passed      stopped at the hand-off's date check (GDS held to the
+                                                          database); not a release
+V12    ff5d986   P5e, R32    PASS 29; FAIL 27 passed      release 1.2; the top fails only its tool rows; checks
+                                                          pass but the view comparison; hand-off reads back
+=====  ========  ==========  ===========================  ==========================================================
+
 The records of the runs that decided something are in this folder, and the
 pictures of the final layouts are tdec_port.png and tdec_top.png.
