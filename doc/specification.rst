@@ -61,6 +61,12 @@ from its pin through the bypass mux after the synchronizer, and ``scan_en``
 drives the test enable of every clock gate. Capture uses the functional clocks
 and is timed in func mode.
 
+Shift is timed across the partition pins as well as inside each level. The
+top distributes ``scan_clk`` to the partitions' ``scan_clk`` pins and to its
+own root mux on a tree of its own (section 9.3), and each partition's timing
+view carries the arcs of both modes. In func mode ``scan_clk`` is held low,
+and in shift mode ``core_clk`` and every ``lane_fclk`` are held low.
+
 3 Port datapath
 ===============
 
@@ -654,6 +660,96 @@ landed just past the fence edge, and once both fences ended at one width
 the lane wires crossing that edge out and back overflowed global routing
 there.
 
+9.3 scan_clk
+------------
+
+``scan_clk`` enters on the south edge, east of the counter row. In shift it
+clocks every register and latch of the block through the root muxes: the
+top's mux beside the ``core_clk`` pin, and inside each partition the muxes of
+its core tree and of its two lane trees, which the partition feeds from its
+own ``scan_clk`` pin at the middle of its south edge. The top therefore drives
+nine loads, the eight partition pins and the scan input of its root mux. It
+does so with a tree of its own, built from the same LVT buffers as the trunk
+of ``core_clk``, with branches along the channels to the partition pins. In
+release 1.2 a repair pass buffered the net as a chain up the column, so the
+partitions were reached 122 to 712 ps after the block pin, one after another,
+and the top's registers 825 to 950 ps after it.
+
+Shift is timed register to register across the boundary, so the tree is
+balanced on the registers behind each load, not on the loads. The way from
+each load to its registers is listed in the following table, from flat timing
+of release 1.2 (R32 on P5e, sign-off's extraction, mean arrivals).
+
+==================================================  ======  ======  =====
+Part                                                SS      FF      Ratio
+==================================================  ======  ======  =====
+partition pin to its lane registers                 304 ps  163 ps  1.86
+partition pin to its core registers                 355 ps  184 ps  1.93
+partition pin to all of its registers (P)           337 ps  177 ps  1.91
+top's mux input to the top's registers (T)          382 ps  243 ps  1.57
+spread of one partition's registers                 64 ps   31 ps
+spread of the top's registers                       80 ps   56 ps
+==================================================  ======  ======  =====
+
+The target for a partition pin is the mean over the partition's registers,
+which the partition's view session writes beside each view. It is not the
+midpoint of the view's early and late clock tree paths, whose early end is a
+lockup latch. The partition's way runs through cells alone, while the top's
+register tree carries the long wires of the spine, so the two scale
+differently between the corners. To line up the means, the mux input must be
+reached ``T - P`` before the partition pins, which is 45 ps at SS and 66 ps
+at FF. A tree of cells gives its branches one ratio of about 1.9, so no tree
+lines up both corners, and the offset ``o`` of the top's register mean from
+the partitions' (positive when the top is later) is chosen within the window
+that the crossing ends allow at each corner.
+
+The shift ends that cross the boundary, and the hold margin that each would
+keep if its launch and capture clocks arrived together, are listed in the
+following table. The margins are taken from flat timing of release 1.2 in
+shift, with the launch and capture latency taken back out of each end's
+slack, and they carry that layout's derates and hold cells.
+
+=========================================  ====================  ======  ======
+Crossing end                               Launch to capture     SS      FF
+=========================================  ====================  ======  ======
+partition outputs into spine registers     partition to top      159 ps  74 ps
+(context, status, sweep)
+spine registers into partition inputs      top to partition      225 ps  110 ps
+(context read, sweep select, settings)
+map_ready into the partition skid buffer   port to partition     124 ps  59 ps
+map outputs to their ports                 partition to port     183 ps  82 ps
+lane inputs into the capture flops         port to partition     226 ps  102 ps
+reset removal at the synchronizers         port to partition     222 ps  105 ps
+scan_out ports                             partition to port     330 ps  155 ps
+scan_in into the top's first flops, and    half a period behind  5 ns    5 ns
+the partitions' scan_in behind the top's   a lockup latch
+lockup latches
+=========================================  ====================  ======  ======
+
+A port counts from the mean arrival over every register, so a port end is
+bounded by how far its register stands from the mean, and a register to
+register end by the skew between its two registers. The least margin of the
+register to register ends sets the skew budget across the hierarchy, less a
+reserve of about 5%, and the least margin of the port ends sets how far any
+register may stand from the mean. Both are listed in the following table,
+together with the insertion, which is held below release 1.2's 1,038 ps at
+SS so that the derates on the clock paths cost the crossing ends no more
+than the margins above already carry.
+
+=====================================================  ======  ======
+Budget                                                 SS      FF
+=====================================================  ======  ======
+skew, latest less earliest over every register and     150 ps  70 ps
+latch that shift clocks
+any register against the mean arrival                  120 ps  55 ps
+insertion from the block pin, latest register          800 ps  450 ps
+=====================================================  ======  ======
+
+With the measured spreads, the FF skew budget allows ``o`` up to about
++20 ps, and the SS budget allows ``o`` down to about -75 ps. The tree aims
+at ``o`` of 0 to +10 ps at FF, which the ratios above put at about -60 ps at
+SS, so the mux input is reached about 100 ps before the partition pins at SS.
+
 10 Power grid
 =============
 
@@ -704,7 +800,8 @@ Item                   Purpose
 lockup latch           after the last flop of a chain on one clock tree wherever
                        the chain crosses to another tree (lane, core or top)
 scan_en buffer tree    its own tree from the south pin along the spine to every
-                       partition, timed in shift mode
+                       partition, held by case analysis in both modes and timed
+                       as data in a run of its own
 reset bypass           in scan_mode each domain reset is the raw pin, so shifting
                        through a synchronizer resets nothing
 clock-gate test        scan_en drives the test enable of every tdec_clock_gate,
@@ -712,7 +809,19 @@ enable                 so a 1 shifted into the stall flop closes no stage clock
 =====================  ==========================================================
 
 The scan shift simulation shifts an alternating pattern through all 16 chains
-of the final netlist.
+of the final netlist. It has no delays, so only timing shows skew.
+
+Shift is timed at three places. Each level's sign-off times its own shift
+ends with its shift constraints, the top's on the partition's views, which
+carry the shift arcs from a session of the partition's shift constraints.
+Flat timing joins both levels' netlists and extraction and times every shift
+end with the top's shift constraints, which treat a scan flop's D input as
+the partition's do. ``scan_en`` and ``scan_mode`` are held by case analysis
+in both modes, so no mode times them. A separate flat run takes them as data
+and gives their latest arrival at every scan enable, clock-gate test enable,
+root mux select and reset bypass select, which the integration notes turn
+into the tester's minimum time from a change of either pin to the next
+``scan_clk`` edge.
 
 12 Size
 =======
