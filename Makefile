@@ -304,35 +304,6 @@ $(PORT_ECO)/spares.png: $(PORT_ECO)/eco.def $(PORT_ECO)/eco.stamp scripts/spares
 port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views
 	signoff run signoff/tdec_port_eco.toml $(SIGNOFF_FLAGS)
 
-# The top keeps its final layout. Its reference is the patched RTL's
-# synthesis with the partition as a box on the ECO's view, and its GDS is
-# streamed again with the ECO partition's. The stream reads a copy of the
-# top's DEF, since it writes its technology file beside the DEF and finds
-# the LEFs from the DEF's real folder. Make these with -o on the top's
-# eco.def too.
-TOP_PORT_ECO ?= $(BUILD)/tdec_top_eco
-
-.PHONY: top-port-eco-synth top-port-eco-gds top-port-eco-signoff
-
-top-port-eco-synth: $(TOP_PORT_ECO)/synth.v
-top-port-eco-gds:   $(TOP_PORT_ECO)/eco.gds
-
-$(TOP_PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_ECO)/tdec_port_slow.lib FORCE
-	$(stamp)
-
-$(TOP_PORT_ECO)/synth.v: $(TOP_PORT_ECO)/synth.stamp
-	BLACK_BOXES=tdec_port BOX_LIBERTY=$(PORT_ECO)/tdec_port_slow.lib \
-	$(call synthesize,tdec_top,$(TOP_PORT_ECO),$(TOP_SDC),$(ECO_RTL))
-
-$(TOP_PORT_ECO)/eco.gds: $(TOP)/eco.def $(PORT_ECO)/eco.gds $(PORT_ECO)/tdec_port.lef
-	@mkdir -p $(@D)/logs
-	cp $(TOP)/eco.def $(@D)/top.def
-	$(call stream_blocks,tdec_top,$(@D)/top.def,$@,$(@D)/logs/gds.log,$(PORT_ECO)/tdec_port.lef,$(PORT_ECO)/eco.gds)
-
-# The whole sign-off of the top on the ECO partition
-top-port-eco-signoff: $(TOP_PORT_ECO)/synth.v $(TOP_PORT_ECO)/eco.gds port-eco-views
-	signoff run signoff/tdec_top_eco.toml $(SIGNOFF_FLAGS)
-
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -348,21 +319,24 @@ top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 top-image:     $(TOP)/place.png $(TOP)/final.png
 
-TOP_ENV := BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v \
-           BOX_LEF=$(PORT)/tdec_port.lef BOX_LIBERTY=$(PORT)/tdec_port_slow.lib \
-           BOX_LIBERTY_SLOW=$(PORT)/tdec_port_slow.lib BOX_LIBERTY_FAST=$(PORT)/tdec_port_fast.lib
+# The top is built from the patched RTL on the ECO partition, which is the
+# partition that it places
+TOP_PORT := $(PORT_ECO)
+TOP_ENV  := BUILD_DIR=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) NETLIST=$(TOP)/synth.v \
+            BOX_LEF=$(TOP_PORT)/tdec_port.lef BOX_LIBERTY=$(TOP_PORT)/tdec_port_slow.lib \
+            BOX_LIBERTY_SLOW=$(TOP_PORT)/tdec_port_slow.lib BOX_LIBERTY_FAST=$(TOP_PORT)/tdec_port_fast.lib
 
 # From the tree on, both corners are timed on the partition's views
-TOP_VIEWS := $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_fast.lib
+TOP_VIEWS := $(TOP_PORT)/tdec_port.lef $(TOP_PORT)/tdec_port_slow.lib $(TOP_PORT)/tdec_port_fast.lib
 
-$(TOP)/synth.stamp: $(RTL) tools/synth.tcl $(TOP_SDC) $(PORT)/tdec_port_slow.lib FORCE
+$(TOP)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(TOP_SDC) $(TOP_PORT)/tdec_port_slow.lib FORCE
 	$(stamp)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	BLACK_BOXES=tdec_port BOX_LIBERTY=$(PORT)/tdec_port_slow.lib \
-	$(call synthesize,tdec_top,$(TOP),$(TOP_SDC),$(RTL))
+	BLACK_BOXES=tdec_port BOX_LIBERTY=$(TOP_PORT)/tdec_port_slow.lib \
+	$(call synthesize,tdec_top,$(TOP),$(TOP_SDC),$(ECO_RTL))
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(PORT)/tdec_port.lef $(TOP_COMMON) flow/tdec_top/floorplan.tcl $(TOP_SDC) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_PORT)/tdec_port.lef $(TOP_COMMON) flow/tdec_top/floorplan.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -380,8 +354,8 @@ $(TOP)/place.stamp: $(TOP)/scan.odb $(TOP_COMMON) flow/tdec_top/place.tcl $(TOP_
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/place.tcl,$(TOP)/logs/place.log)
 
-$(TOP)/place.png: $(TOP)/place.def $(PORT)/tdec_port.lef flow/image.tcl
-	DEF=$(TOP)/place.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+$(TOP)/place.png: $(TOP)/place.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
+	DEF=$(TOP)/place.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/image.log)
 
 $(TOP)/stitch.stamp: $(TOP)/place.odb $(TOP_COMMON) flow/tdec_top/stitch.tcl $(TOP_SDC) FORCE
@@ -410,11 +384,11 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
 
 # The partitions' layout is merged in. The register files have none, so
 # their cells stay empty.
-$(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds
-	$(call stream_blocks,tdec_top,$(TOP)/final.def,$@,$(TOP)/logs/gds.log,$(PORT)/tdec_port.lef,$(PORT)/final.gds)
+$(TOP)/final.gds: $(TOP)/final.def $(TOP_PORT)/eco.gds
+	$(call stream_blocks,tdec_top,$(TOP)/final.def,$@,$(TOP)/logs/gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/eco.gds)
 
-$(TOP)/final.png: $(TOP)/final.def $(PORT)/tdec_port.lef flow/image.tcl
-	DEF=$(TOP)/final.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+$(TOP)/final.png: $(TOP)/final.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
+	DEF=$(TOP)/final.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/final_image.log)
 
 # Shift-mode hold and the cfg_out_ready port buffer, mended on the routed
@@ -426,18 +400,18 @@ $(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/eco.
 	$(stamp)
 
 $(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v &: $(TOP)/eco.stamp
-	SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ENV) $(call layout,flow/tdec_top/eco.tcl,$(TOP)/logs/eco.log)
+	$(TOP_ENV) $(call layout,flow/tdec_top/eco.tcl,$(TOP)/logs/eco.log)
 
-$(TOP)/eco.gds: $(TOP)/eco.def $(PORT)/final.gds
-	$(call stream_blocks,tdec_top,$(TOP)/eco.def,$@,$(TOP)/logs/eco_gds.log,$(PORT)/tdec_port.lef,$(PORT)/final.gds)
+$(TOP)/eco.gds: $(TOP)/eco.def $(TOP_PORT)/eco.gds
+	$(call stream_blocks,tdec_top,$(TOP)/eco.def,$@,$(TOP)/logs/eco_gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/eco.gds)
 
-$(TOP)/eco.png: $(TOP)/eco.def $(PORT)/tdec_port.lef flow/image.tcl
-	DEF=$(TOP)/eco.def BOX_LEF=$(PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+$(TOP)/eco.png: $(TOP)/eco.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
+	DEF=$(TOP)/eco.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/eco_image.log)
 
 # The whole sign-off of the top, on the ECO layout, which needs the
 # partition's own to pass
-top-signoff: $(TOP)/eco.def $(TOP)/eco.gds port-views
+top-signoff: $(TOP)/synth.v $(TOP)/eco.def $(TOP)/eco.gds port-eco-views
 	signoff run signoff/tdec_top.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
@@ -477,16 +451,14 @@ $(ECO_SRC)/patched.stamp: $(ECO_SRC)/inputs.stamp
 # figure to the committed record.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 carries the partition ECO, so the levels signed off are the
-# ECO partition and the top on its views, and the checks and hand-off read
-# those.
-ECO_LEVELS := PORT_SIGNED=$(BUILD)/signoff/tdec_port_eco TOP_SIGNED=$(BUILD)/signoff/tdec_top_eco \
-              PORT_VIEWS=$(PORT_ECO) PORT_FINAL=$(PORT_ECO)/eco.odb TOP_GDS=$(TOP_PORT_ECO)/eco.gds
+# The partition signed off is the ECO partition, which the top places, and
+# the checks and hand-off read it
+ECO_LEVELS := PORT_SIGNED=$(BUILD)/signoff/tdec_port_eco PORT_VIEWS=$(PORT_ECO) PORT_FINAL=$(PORT_ECO)/eco.odb
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory port-eco-signoff || status=1; \
-	$(MAKE) --no-print-directory top-port-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks $(ECO_LEVELS) || status=1; \
 	$(MAKE) --no-print-directory handoff $(ECO_LEVELS) || status=1; \
 	exit $$status
@@ -520,10 +492,9 @@ PORT_VIEWS_FINAL := $(PORT_VIEWS)/tdec_port.lef \
                     $(PORT_VIEWS)/tdec_port_slow.lib $(PORT_VIEWS)/tdec_port_typical.lib \
                     $(PORT_VIEWS)/tdec_port_fast.lib
 
-# The partition views that the top's layout was built on, which are the
-# final ones unless a partition ECO came after the top. The top's last stamp
-# holds their checksums.
-TOP_BUILT_ON ?= $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_fast.lib
+# The partition views that the top's layout was built on. The top's last
+# stamp holds their checksums.
+TOP_BUILT_ON ?= $(TOP_VIEWS)
 
 # $(call older,FILE,THAN) fails when FILE is older than THAN
 older = if test $(2) -nt $(1); then echo "FAIL  $(1) is older than $(2)"; exit 1; fi
@@ -629,7 +600,7 @@ lane-bench:
 	tests/lane_front/run.sh
 
 # The bench runs on the top, so the partition is held to its design file
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/tdec_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/top_function -j $(SIGNOFF_CORES)
 	test -s $(CI)/top_function/report.json
 	signoff run signoff/tdec_port.toml --only $(CI_PORT_CHECKS) --out $(CI)/port_function -j $(SIGNOFF_CORES)
@@ -653,7 +624,7 @@ port-equivalence: $(CI)/tdec_port/gplace.v
 	$(call equivalence,tdec_port,$(CI)/tdec_port/equivalence,$<,$(RTL),$(PORT_CLOCKS),$(PORT)/stages)
 
 # The top's configuration reads every corner's view of the partition
-ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-views
+ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-eco-views
 	signoff run signoff/tdec_port.toml --early $(CI)/tdec_port/gplace.def --out $(CI)/port_early -j $(SIGNOFF_CORES)
 	test -s $(CI)/port_early/report.json
 	signoff run signoff/tdec_top.toml --early $(TOP)/synth.v --out $(CI)/top_early -j $(SIGNOFF_CORES)
@@ -847,4 +818,4 @@ check-reset: $(RTL) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP) $(PORT_ECO) $(TOP_PORT_ECO)
+	rm -rf $(PORT) $(TOP) $(PORT_ECO)
