@@ -49,6 +49,47 @@ define stamp
 endef
 
 # ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# Each corner's view of a partition layout is written as two models, one
+# corner and one mode a session, which are merged into the view that the top
+# and the hand-off read. The view carries core_clk and the lane clocks from
+# the func model and scan_clk from the shift model. Beside it stand the
+# clock arrivals at the partition's registers, since the view's clock tree
+# paths end at a lockup latch and their midpoint is not the registers' mean.
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+# $(call partition_views,FOLDER,DATABASE,EXTRACTION,ENV,CORNER:SPEF)
+define partition_views
+$(call view_model,$(1),$(2),$(3),$(4),$(word 1,$(subst :, ,$(5))),$(word 2,$(subst :, ,$(5))),func)
+$(call view_model,$(1),$(2),$(3),$(4),$(word 1,$(subst :, ,$(5))),$(word 2,$(subst :, ,$(5))),shift)
+$(call view_merge,$(1),$(word 1,$(subst :, ,$(5))))
+endef
+
+# $(call view_model,FOLDER,DATABASE,EXTRACTION,ENV,CORNER,SPEF,MODE). The
+# abstract comes with the slow func model.
+define view_model
+$(if $(filter slow-func,$(5)-$(7)),$(1)/tdec_port.lef) $(1)/tdec_port_$(5)_$(7).lib $(1)/tdec_port_$(5)_$(7)_clocks.txt &: \
+        $(1)/views.stamp
+	CORNER=$(5) MODE=$(7) DATABASE=$(2) SPEF=$(3)/parasitics/$(6).spef $(4) \
+	$$(call layout,flow/tdec_port/views.tcl,$(1)/logs/views_$(5)_$(7).log)
+
+endef
+
+# $(call view_merge,FOLDER,CORNER)
+define view_merge
+$(1)/tdec_port_$(2).lib $(1)/tdec_port_$(2)_clocks.txt &: $(1)/tdec_port_$(2)_func.lib $(1)/tdec_port_$(2)_shift.lib \
+        $(1)/tdec_port_$(2)_func_clocks.txt $(1)/tdec_port_$(2)_shift_clocks.txt scripts/merge_views.py
+	@python3 scripts/merge_views.py --corner $(2) --func $(1)/tdec_port_$(2)_func.lib \
+	    --shift $(1)/tdec_port_$(2)_shift.lib --view $(1)/tdec_port_$(2).lib \
+	    --clock-parts $(1)/tdec_port_$(2)_func_clocks.txt $(1)/tdec_port_$(2)_shift_clocks.txt \
+	    --clocks $(1)/tdec_port_$(2)_clocks.txt > $(1)/logs/views_$(2)_merge.log 2>&1; \
+	$$(call verdict,$(1)/logs/views_$(2)_merge.log,^every )
+
+endef
+
+# ----------------------------------------------------------------------------
 # Port partition
 # ----------------------------------------------------------------------------
 
@@ -62,8 +103,8 @@ port-cts:       $(PORT)/cts.odb
 port-route:     $(PORT)/route.odb
 port-final:     $(PORT)/final.odb
 port-gds:       $(PORT)/final.gds
-port-views:     $(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib $(PORT)/tdec_port_typical.lib \
-                $(PORT)/tdec_port_fast.lib
+port-views:     $(PORT)/tdec_port.lef $(foreach corner,slow typical fast,$(PORT)/tdec_port_$(corner).lib \
+                    $(PORT)/tdec_port_$(corner)_clocks.txt)
 port-image:     $(PORT)/place.png $(PORT)/final.png
 
 PORT_ENV := BUILD_DIR=$(PORT) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) NETLIST=$(PORT)/synth.v
@@ -138,21 +179,13 @@ $(PORT_EXTRACTED) &: $(PORT)/extraction.stamp
 	    > $(PORT)/logs/extraction.log 2>&1
 	@for spef in $(PORT_EXTRACTED); do test -s $$spef || { echo "FAIL  extraction missing: $$spef"; exit 1; }; done
 
-# The views of the final partition, one corner a session
-$(PORT)/views.stamp: $(PORT)/final.odb $(PORT_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+# The views of the final partition
+$(PORT)/views.stamp: $(PORT)/final.odb $(PORT_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) \
+                     $(PORT_SHIFT_SDC) FORCE
 	$(stamp)
 
-$(PORT)/tdec_port.lef $(PORT)/tdec_port_slow.lib &: $(PORT)/views.stamp
-	CORNER=slow SPEF=$(PORT_EXTRACTION)/parasitics/SS.spef $(PORT_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_slow.log)
-
-$(PORT)/tdec_port_typical.lib: $(PORT)/views.stamp
-	CORNER=typical SPEF=$(PORT_EXTRACTION)/parasitics/TT.spef $(PORT_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_typical.log)
-
-$(PORT)/tdec_port_fast.lib: $(PORT)/views.stamp
-	CORNER=fast SPEF=$(PORT_EXTRACTION)/parasitics/FF.spef $(PORT_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT)/logs/views_fast.log)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_views,$(PORT),$(PORT)/final.odb,$(PORT_EXTRACTION),\
+    $(PORT_ENV),$(corner))))
 
 $(PORT)/place.png: $(PORT)/place.def flow/image.tcl
 	DEF=$(PORT)/place.def IMAGE=$@ IMAGE_RESOLUTION=0.1 $(call picture,flow/image.tcl,$(PORT)/logs/image.log)
@@ -187,8 +220,8 @@ port-eco-synth: $(PORT_ECO)/synth.v
 port-eco-cone:  $(PORT_ECO)/cone.v
 port-eco:       $(PORT_ECO)/eco.odb $(PORT_ECO)/reports/start_paths.txt
 port-eco-gds:   $(PORT_ECO)/eco.gds
-port-eco-views: $(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib $(PORT_ECO)/tdec_port_typical.lib \
-                $(PORT_ECO)/tdec_port_fast.lib
+port-eco-views: $(PORT_ECO)/tdec_port.lef $(foreach corner,slow typical fast,$(PORT_ECO)/tdec_port_$(corner).lib \
+                    $(PORT_ECO)/tdec_port_$(corner)_clocks.txt)
 port-eco-image: $(PORT_ECO)/eco.png
 
 PORT_ECO_ENV := BUILD_DIR=$(PORT_ECO) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC)
@@ -272,20 +305,12 @@ $(PORT_ECO_EXTRACTED) &: $(PORT_ECO)/extraction.stamp
 	    > $(PORT_ECO)/logs/extraction.log 2>&1
 	@for spef in $(PORT_ECO_EXTRACTED); do test -s $$spef || { echo "FAIL  extraction missing: $$spef"; exit 1; }; done
 
-$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(PORT_ECO_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) FORCE
+$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(PORT_ECO_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) \
+                         $(PORT_SHIFT_SDC) FORCE
 	$(stamp)
 
-$(PORT_ECO)/tdec_port.lef $(PORT_ECO)/tdec_port_slow.lib &: $(PORT_ECO)/views.stamp
-	CORNER=slow DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/SS.spef $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_slow.log)
-
-$(PORT_ECO)/tdec_port_typical.lib: $(PORT_ECO)/views.stamp
-	CORNER=typical DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/TT.spef $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_typical.log)
-
-$(PORT_ECO)/tdec_port_fast.lib: $(PORT_ECO)/views.stamp
-	CORNER=fast DATABASE=$(PORT_ECO)/eco.odb SPEF=$(PORT_ECO_EXTRACTION)/parasitics/FF.spef $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/views.tcl,$(PORT_ECO)/logs/views_fast.log)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_views,$(PORT_ECO),$(PORT_ECO)/eco.odb,$(PORT_ECO_EXTRACTION),\
+    $(PORT_ECO_ENV),$(corner))))
 
 # The patch alone: the cells around the spares, with the changed nets only
 $(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
