@@ -41,6 +41,8 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64} {
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode holds every scan flop on D and every clock gate on ENA
 set_case_analysis 0 [get_ports scan_en]
+# The partition views' scan_clk arcs belong to shift, so scan_clk is held low
+set_case_analysis 0 [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -370,8 +370,10 @@ Phase       scan_mode   scan_en    Clocks                  Resets
 shift       1           1          scan_clk at up to       held high, and each
                                    100 MHz, core_clk and   follows its pin
                                    lane_fclk held low
-capture     0           0          functional clocks       as in func mode
-function    0           0          functional clocks       as in func mode
+capture     0           0          functional clocks,      as in func mode
+                                   scan_clk held low
+function    0           0          functional clocks,      as in func mode
+                                   scan_clk held low
 ==========  ==========  =========  ======================  ======================
 
 In shift mode the root mux of every tree selects ``scan_clk``, and
