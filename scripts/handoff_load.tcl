@@ -18,9 +18,9 @@ set kit_names {SS slow TT typical FF fast}
 
 # Each TT and FF library repeats the cells of the SS one, and tie cells and
 # unused outputs have no wire. Bits 91 to 81 of ctx_wr_data are a constant
-# spare field, so the partition's view gives them no arc. The top's shift
-# mode holds the partitions' functional clock pins low, and their views
-# cannot show the clock muxes behind those pins.
+# spare field, so the partition's view gives them no arc. Each mode of the
+# top holds the partitions' clock pins of the other mode low, and their
+# views cannot show the clock muxes behind those pins.
 set harmless_messages {
     {^\[WARNING STA-9719\]}
     {^\[WARNING STA-3366\]}

@@ -55,6 +55,35 @@ reread_parasitics
 report_annotation
 
 # ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+
+# The partition's view carries the arcs of both modes, so each mode times
+# the partition pins on its own clocks. A mode that times none has lost the
+# view's arcs or its clocks.
+if {$level ne $partition} {
+    set instances {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $partition} { dict set instances [get_full_name $cell] 1 }
+    }
+    if {![dict size $instances]} { give_up "$level places no $partition" }
+
+    set checks {}
+    foreach {side check} {max setup min hold} {
+        foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
+                         -unique_paths_to_endpoint] {
+            set pin [get_full_name [get_property $end endpoint]]
+            if {![dict exists $instances [string range $pin 0 [expr {[string last / $pin] - 1}]]]} continue
+            set clock [get_property $end endpoint_clock]
+            dict incr checks "$check [expr {$clock in {{} NULL} ? "unclocked" : [get_name $clock]}]"
+        }
+    }
+    if {![dict size $checks]} { give_up "$level $mode times no pin of its [dict size $instances] partitions" }
+    set counts [lmap {key count} [lsort -stride 2 -index 0 $checks] { format "%s %d" $key $count }]
+    puts "note  $level $mode partition-pin checks: [join $counts {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
