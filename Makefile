@@ -56,8 +56,11 @@ endef
 # corner and one mode a session, which are merged into the view that the top
 # and the hand-off read. The view carries core_clk and the lane clocks from
 # the func model and scan_clk from the shift model. Beside it stand the
-# clock arrivals at the partition's registers, since the view's clock tree
-# paths end at a lockup latch and their midpoint is not the registers' mean.
+# clock arrivals at the partition's registers, since the early end of the
+# view's clock tree paths can be a lockup latch, and their midpoint is not
+# the registers' mean. On a copied build folder, make the views with -o on
+# the database and the extracted parasitics, so that no earlier stage starts
+# on file dates.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 
 # $(call partition_views,FOLDER,DATABASE,EXTRACTION,ENV,CORNER:SPEF)
