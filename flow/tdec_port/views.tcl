@@ -65,7 +65,7 @@ proc tree_sinks {pins} {
     }
 }
 
-# The registers' mean is that of the sign-off helper, each register midway
+# The registers' mean is that of at_mean_arrival, each register midway
 # between its early and late arrival. The lockup latches are counted apart,
 # since they hold the tree's early end.
 set clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
