@@ -67,7 +67,7 @@ proc tree_sinks {pins} {
 
 # The registers' mean is that of at_mean_arrival, each register midway
 # between its early and late arrival. The lockup latches are counted apart,
-# since they hold the tree's early end.
+# since one of them can hold the tree's early end.
 set clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
 set registers [tree_sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
 set latches   [tree_sinks [all_registers -clock $clock -level_sensitive -clock_pins]]
