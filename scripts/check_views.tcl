@@ -114,6 +114,13 @@ proc read_parasitics {spef {path ""}} {
     }
 }
 
+# The partitions are read under their instance names, which take "/"
+proc read_extracted {spef {path ""}} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider ne "/"} { give_up "$spef divides names by $divider, not /" }
+    read_parasitics $spef $path
+}
+
 # Latest and earliest rising arrival at a pin, in ps
 proc rise_arrival {pin side} {
     set value [get_property $pin arrival_${side}_rise]
@@ -121,4 +128,43 @@ proc rise_arrival {pin side} {
         give_up "no rising arrival at [get_full_name $pin]"
     }
     return $value
+}
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+
+# A lane pin abuts its top port, so the top's extraction has no net there
+# and the partition's wire from its pin starts at no driver. Read as it is,
+# that wire keeps its capacitance and loses its resistance, about 30 ps at
+# FF on a lane input. Each such net gets a 1 milliohm joint from the top port
+# to the partition pin, so that the driver sees the partition's wire.
+proc join_abutted {ports file} {
+    set joints {}
+    foreach instance $ports {
+        foreach pin [get_pins $instance/*] {
+            set net [get_property $pin net]
+            if {$net eq "" || $net eq "NULL"} continue
+            set port [get_ports -quiet [get_full_name $net]]
+            if {![llength $port]} continue
+            set outside 0
+            foreach leaf [get_pins -of_objects $net] {
+                if {![string match $instance/* [get_full_name $leaf]]} { incr outside }
+            }
+            if {$outside} continue
+            set direction [expr {[get_property $port direction] eq "input" ? "I" : "O"}]
+            lappend joints [list [get_full_name $port] $direction $instance [get_property $pin name]]
+        }
+    }
+
+    set channel [open $file w]
+    puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"tdec_top\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+    puts $channel "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    foreach joint $joints {
+        lassign $joint port direction instance pin
+        puts $channel "*D_NET $port 0\n*CONN\n*P $port $direction\n*I $instance:$pin $direction"
+        puts $channel "*CAP\n1 $port 0\n*RES\n1 $port $instance:$pin 0.001\n*END\n"
+    }
+    close $channel
+    return [llength $joints]
 }
