@@ -761,14 +761,27 @@ hold-report:
 	$(call timer,scripts/hold_cells.tcl,$(CHECKS)/hold/hold_cells.log); \
 	status=$$?; grep -E '^(FAIL|hold_cells)' $(CHECKS)/hold/hold_cells.log; exit $$status
 
-# core_clk across the hierarchy and flat slack, one corner a session
-check-flat: $(foreach corner,$(CORNERS),check-flat-$(corner))
+# Clock trees across the hierarchy and flat slack, one session for each
+# mode and corner (check-flat-func-SS and so on). Every session runs, and
+# the target fails if any of them failed.
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),check-flat-$(mode)-$(corner)))
+
+# $(call mode_sdc,MODE)
+mode_sdc = $(if $(filter shift,$(1)),$(TOP_SHIFT_SDC),$(TOP_SDC))
+
+# $(call flat_inputs,CORNER)
+flat_inputs = TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
+              TOP_SPEF=$(TOP_SIGNED)/parasitics/$(1).spef PORT_SPEF=$(PORT_SIGNED)/parasitics/$(1).spef
+
+check-flat:
+	@$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
 
 check-flat-%: FORCE
 	@mkdir -p $(CHECKS)/flat
-	@CORNER=$* SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
-	TOP_SPEF=$(TOP_SIGNED)/parasitics/$*.spef PORT_SPEF=$(PORT_SIGNED)/parasitics/$*.spef \
-	$(call timer,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log); $(call verdict,$(CHECKS)/flat/$*.log,^core_clk )
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SDC=$(call mode_sdc,$(word 1,$(subst -, ,$*))) \
+	$(call flat_inputs,$(word 2,$(subst -, ,$*))) JOINTS=$(CHECKS)/flat/$*_joints.spef \
+	$(call timer,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log); \
+	$(call verdict,$(CHECKS)/flat/$*.log,^(core_clk|scan_clk) )
 
 # Every partition pin's slack as the top reads it through the partition's
 # view, against flat timing on the netlists and parasitics that check-flat

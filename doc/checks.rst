@@ -22,25 +22,28 @@ input, a line that it cannot parse or a missing section.
 
 The measurements and their limits are listed in the following table.
 
-==================================================  ==========================  ===========
-Measurement                                         Limit                       Target
-==================================================  ==========================  ===========
-lane setup slack over the 264 input pins of a lane  at least 0 ps               check-lanes
-lane hold slack over the same pins                  at least 0 ps               check-lanes
-capture clock insertion from the partition pin      at most 350 ps              check-lanes
-skew across the 264 capture flops of a lane         at most 80 ps               check-lanes
-core_clk insertion from the block pin               at most 595 ps              check-flat
-core_clk skew across both levels                    at most 100 ps              check-flat
-flat setup WNS, with TNS                            at least 0 ps at SS         check-flat
-flat hold WNS, with TNS                             at least 0 ps at SS and FF  check-flat
-SLVT share of the cells of each level               at most 25%                 check-vt
-shift through every scan chain                      no wrong bit                check-scan
-control outputs after reset                         never unknown               check-reset
-each abutted lane pin meets one partition buffer    no other load               check-lane-buffers
-partition utilization of the final layout           54%, within 0.5 point       check-floorplan
-block height over width, block area                 1.98 to 2.02, 144,000 um2   check-floorplan
-each partition pin through its view against flat    at most 5 ps kinder         check-view-correlation
-==================================================  ==========================  ===========
+==================================================  ============================  ===========
+Measurement                                         Limit                         Target
+==================================================  ============================  ===========
+lane setup slack over the 264 input pins of a lane  at least 0 ps                 check-lanes
+lane hold slack over the same pins                  at least 0 ps                 check-lanes
+capture clock insertion from the partition pin      at most 350 ps                check-lanes
+skew across the 264 capture flops of a lane         at most 80 ps                 check-lanes
+core_clk insertion from the block pin               at most 595 ps                check-flat
+core_clk skew across both levels                    at most 100 ps                check-flat
+flat setup WNS, with TNS                            at least 0 ps at SS           check-flat
+flat hold WNS, with TNS                             at least 0 ps at SS and FF    check-flat
+scan_clk insertion from the block pin               at most 800 ps SS, 500 ps FF  check-flat
+scan_clk skew across both levels                    at most 120 ps SS, 90 ps FF   check-flat
+shift setup and hold at every end and class         at least 0 ps at SS and FF    check-flat
+SLVT share of the cells of each level               at most 25%                   check-vt
+shift through every scan chain                      no wrong bit                  check-scan
+control outputs after reset                         never unknown                 check-reset
+each abutted lane pin meets one partition buffer    no other load                 check-lane-buffers
+partition utilization of the final layout           54%, within 0.5 point         check-floorplan
+block height over width, block area                 1.98 to 2.02, 144,000 um2     check-floorplan
+each partition pin through its view against flat    at most 5 ps kinder           check-view-correlation
+==================================================  ============================  ===========
 
 Each target runs the scripts in the following table, and ``make -k checks``
 runs all of them. ``scripts/check_views.tcl`` holds what the Tcl scripts share.
@@ -50,7 +53,7 @@ Target       Scripts
 ===========  ===========================================================================
 check-lanes  ``scripts/lane_capture.tcl`` (partition), ``scripts/lane_entry.tcl`` (top),
              ``scripts/lane_report.py`` (16 lanes)
-check-flat   ``scripts/flat_timing.tcl``
+check-flat   ``scripts/flat_timing.tcl`` (a session for each mode and corner)
 check-vt     ``scripts/vt_share.tcl``
 check-scan   ``scripts/scan_chains.py``, ``tests/scan_shift_tb.sv``
 check-reset  ``tests/reset_x_tb.sv``
@@ -123,16 +126,49 @@ commit, each input file with its checksum, and the run in the run table that
 
 The top's netlist is linked with the partition's netlist under all eight
 instances, and the partition's parasitics are read under each instance name.
-The functional constraints of the top are read after the parasitics, with the
-clock tree marked as built. The lane crossings lie inside the partitions, where
-the partition's constraints bound them to one period with the clock trees left
-out and no hold check. The top's constraints never see them, so the script
-repeats that bound for every lane clock.
+Each abutted lane net is joined to its partition wire as in section 9, and a
+session that joins none fails. The top's constraints of the session's mode
+are read after the parasitics, with the clock trees marked as built. Each
+mode is timed at SS and FF, one session each, and every session prints the
+worst setup and hold from the lane inputs as a note.
 
-Insertion is taken at every rising-edge register of core_clk in both levels
-(the register files aside), from the late arrival less the arrival at the
-core_clk pin. Skew is the spread of those arrivals over all levels. Setup is a
-target at SS only, and its FF figures are printed as a note.
+In func mode the lane crossings lie inside the partitions, where the
+partition's constraints bound them to one period with the clock trees left
+out and no hold check. The top's constraints never see them, so the script
+repeats that bound for every lane clock. Insertion is taken at every
+rising-edge register of core_clk in both levels (the register files aside),
+from the late arrival less the arrival at the core_clk pin. Skew is the
+spread of those arrivals over all levels. Setup is a target at SS only, and
+its FF figures are printed as a note.
+
+In shift mode nothing is added to the top's constraints. The D input of a
+scan flop stays a path end, as it is in the shift constraints of each level.
+Setup and hold are judged at both corners over every end, and again for each
+class of end in the following table, with the worst end named.
+
+==============  ================================================  ===================
+Class           Ends                                              Checks
+==============  ================================================  ===================
+scan_in         paths from ``scan_in[15:0]``                      setup, hold
+scan_out        ``scan_out[15:0]``                                setup, hold
+reset ends      RESETN and SETN of every reset synchronizer flop  recovery, removal
+lockup latch D  D of every lockup latch                           setup, hold
+scan-flop D     D of every scan flop                              setup, hold
+scan-flop SI    SI of every scan flop                             setup, hold
+==============  ================================================  ===================
+
+scan_clk insertion is the late rising arrival at every register and latch
+that scan_clk reaches (the register files aside), less the arrival at the
+scan_clk pin. A lockup latch is taken at its rising clock like the flops.
+Skew is the spread of those arrivals over both levels, and the figures are
+also printed for the top's registers, the top's lockup latches and each
+partition. The scan_clk limits are provisional and are set at the head of
+the script.
+
+The port budgets of shift count from the register nearest the mean scan_clk
+arrival. Flat timing takes that mean over the registers of both levels,
+while the top's own sign-off sees only the top's registers. A note gives
+both means, each midway between the early and late arrivals.
 
 6 Threshold share
 =================

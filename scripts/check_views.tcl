@@ -168,3 +168,30 @@ proc join_abutted {ports file} {
     close $channel
     return [llength $joints]
 }
+
+# The top's netlist with the partition's under every instance, both levels'
+# parasitics and the joints of the abutted nets. Returns the joint count.
+proc read_flat_design {corner ports joints} {
+    read_corner $corner
+    read_cell_lefs
+    read_verilog [input_file PORT_NETLIST]
+    read_verilog [input_file TOP_NETLIST]
+    link_design -hier tdec_top
+
+    read_extracted [input_file TOP_SPEF]
+    set port_spef [input_file PORT_SPEF]
+    foreach instance $ports { read_extracted $port_spef $instance }
+
+    set joined [join_abutted $ports $joints]
+    read_spef $joints
+    puts "note  $joined abutted nets joined to the partition's wires"
+
+    # Tie cells and unused outputs have no wire, but a partition read under
+    # the wrong name leaves thousands of drivers bare
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+        give_up "unparsed parasitic annotation report"
+    }
+    puts "note  $bare drivers without parasitics"
+    return $joined
+}
