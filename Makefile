@@ -684,8 +684,8 @@ PARASITICS   ?= extracted
 CORNERS      := SS FF
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: checks check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers \
-        check-view-correlation
+.PHONY: checks check-floorplan check-lanes check-flat check-scan-enable check-vt check-scan check-reset \
+        check-lane-buffers check-view-correlation
 
 # $(call parasitics,SIGNED_FOLDER,CORNER)
 parasitics = $(if $(filter placement,$(PARASITICS)),placement,$(1)/parasitics/$(2).spef)
@@ -697,8 +697,8 @@ partition_view = $(PORT_VIEWS)/tdec_port_$(if $(filter SS,$(1)),slow,fast).lib
 # keeps the status of the command before it
 verdict = status=$$?; grep -E '^(PASS|FAIL|note)  |^Error|$(2)' $(1); exit $$status
 
-checks: check-floorplan check-lanes check-flat check-vt check-scan check-reset check-lane-buffers \
-        check-view-correlation
+checks: check-floorplan check-lanes check-flat check-scan-enable check-vt check-scan check-reset \
+        check-lane-buffers check-view-correlation
 
 # Outline, utilization, pins, macros, chains and the M7 reserve of both
 # final layouts
@@ -782,6 +782,21 @@ check-flat-%: FORCE
 	$(call flat_inputs,$(word 2,$(subst -, ,$*))) JOINTS=$(CHECKS)/flat/$*_joints.spef \
 	$(call timer,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log); \
 	$(call verdict,$(CHECKS)/flat/$*.log,^(core_clk|scan_clk) )
+
+# The latest arrival from scan_en and scan_mode at every load that they
+# switch, with both pins timed as data in shift, one corner a session. A
+# report for the integration notes, which fails only where a class of load
+# is missing or a load has no arrival.
+SCAN_ENABLE_SESSIONS := $(foreach corner,$(CORNERS),check-scan-enable-$(corner))
+
+check-scan-enable:
+	@$(MAKE) --no-print-directory -k $(SCAN_ENABLE_SESSIONS)
+
+check-scan-enable-%: FORCE
+	@mkdir -p $(CHECKS)/scan_enable
+	@CORNER=$* SDC=$(TOP_SHIFT_SDC) $(call flat_inputs,$*) JOINTS=$(CHECKS)/scan_enable/$*_joints.spef \
+	$(call timer,scripts/scan_enable.tcl,$(CHECKS)/scan_enable/$*.log); \
+	$(call verdict,$(CHECKS)/scan_enable/$*.log,^(from|scan_en|scan_mode) )
 
 # Every partition pin's slack as the top reads it through the partition's
 # view, against flat timing on the netlists and parasitics that check-flat

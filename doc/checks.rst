@@ -54,6 +54,8 @@ Target       Scripts
 check-lanes  ``scripts/lane_capture.tcl`` (partition), ``scripts/lane_entry.tcl`` (top),
              ``scripts/lane_report.py`` (16 lanes)
 check-flat   ``scripts/flat_timing.tcl`` (a session for each mode and corner)
+check-scan-  ``scripts/scan_enable.tcl`` (a session for each corner), a report with no limit
+enable
 check-vt     ``scripts/vt_share.tcl``
 check-scan   ``scripts/scan_chains.py``, ``tests/scan_shift_tb.sv``
 check-reset  ``tests/reset_x_tb.sv``
@@ -85,8 +87,9 @@ TOP_SIGNED    ``build/signoff/tdec_top``                    check-lanes, check-f
 PARASITICS    ``extracted``                                 check-lanes (``placement`` estimates them)
 ============  ============================================  ==========================================
 
-check-view-correlation reads the netlists and parasitics of check-flat, and
-the partition's views that ``make port-views`` writes under ``build/tdec_port``.
+check-scan-enable and check-view-correlation read the netlists and
+parasitics of check-flat. check-view-correlation also reads the partition's
+views that ``make port-views`` writes under ``build/tdec_port``.
 A layout may be a DEF or a database of the router. Note that a sign-off run
 with ``--only`` empties its folder, so the checks must follow a whole run.
 Figures taken with ``PARASITICS=placement`` are estimates, and the scripts say
@@ -250,3 +253,27 @@ own reference register. The top's sessions see no register inside a view,
 so the two registers can differ, and the report names both with their clock
 arrivals. The report is written to ``build/checks/views/report.txt``,
 with one row for each class, corner, mode and check.
+
+10 Scan enable arrival
+======================
+
+``check-scan-enable`` times the flat design as in section 5, in shift mode at
+SS and FF, with ``scan_en`` and ``scan_mode`` as data. Their case analysis is
+removed, and each is given an input delay of 0 against the mean scan_clk
+arrival, as the other inputs have. The loads are grouped in the classes
+listed in the following table.
+
+===================  =========  ==================================================
+Class                Pin        Loads
+===================  =========  ==================================================
+scan flop SE         scan_en    SE of every scan flop
+clock gate TE        scan_en    SE of every integrated clock gate
+clock mux select     scan_mode  A1 and B1 of the AO22 in every ``tdec_clock_mux``
+reset bypass select  scan_mode  A1 and B1 of the AO22 in every ``tdec_reset_sync``
+===================  =========  ==================================================
+
+For each class and level (top and partitions) the session prints the number
+of loads and the latest arrival after the pin changes, with the load that
+has it. The table gives the tester's settling time for the integration notes
+and has no limit. The session fails when a class has no load, a load has no
+arrival, or the latest path through a load starts at another pin.
