@@ -223,6 +223,189 @@ hang_on_tap $block $reset_leaf $reset_tap $reset_pins reset_sync \
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# scan_clk tree
+# ----------------------------------------------------------------------------
+
+# The cells of a tree from its root net down to its sinks
+proc tree_cells {root} {
+    set cells {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend cells $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    return $cells
+}
+
+# Placement repairs scan_clk as a data net of func mode, which leaves a chain
+# of buffers up the column. The chain is taken out before the tree is built.
+set chain [tree_cells [$block findNet scan_clk]]
+foreach inst $chain {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "cts: [$inst getName] on scan_clk is no buffer"
+    }
+}
+if {[llength $chain]} {
+    remove_buffers [get_cells [lmap inst $chain { $inst getName }]]
+}
+puts "cts: [llength $chain] repair buffers taken off scan_clk"
+
+# Shift's clock must pass the root mux while the tree is built and measured
+foreach port {scan_mode scan_clk} {
+    catch { unset_case_analysis [get_ports $port] }
+}
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+
+# Two branches leave the block pin: one to the eight partition pins and one
+# to the root mux's scan input. Balanced as one tree, the partitions'
+# registers came 72 ps ahead of the top's at SS and 85 ps at FF, and no
+# tree of cells evens out both corners, because behind the mux the top's
+# register tree carries the spine's wires. Each branch is built on its own,
+# and the later one is then delayed at its root until the offset at FF
+# falls in the window that the crossing ends allow.
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[$block findBTerm scan_clk] getBBox]
+set root_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+set root_y [expr {double([$pin_box yMax]) / $dbu + 3.0}]
+
+# A buffer at (x, y) that takes over the given loads of a net on a net of
+# its own
+proc split_loads {block loads master name net_name x y} {
+    set source [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# The port net is a clock net, so that no later stage buffers it as a signal
+[$block findNet scan_clk] setSigType CLOCK
+
+set partition_loads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tdec_port"} { lappend partition_loads [$inst findITerm scan_clk] }
+}
+split_loads $block $partition_loads $top_clock_root scan_clk_partition_root scan_clk_partitions $root_x $root_y
+split_loads $block [list [[$block findInst u_clock_mux.u_select] findITerm A2]] $top_clock_root \
+    scan_clk_mux_root scan_clk_mux [expr {$root_x + 2.0}] $root_y
+detailed_placement
+estimate_parasitics -placement
+
+balanced_clock_tree \
+    -clk_nets [list scan_clk_partitions] \
+    -buf_list $top_clock_buffers \
+    -max_skew $scan_clock_skew
+balanced_clock_tree \
+    -clk_nets [list scan_clk_mux] \
+    -buf_list $top_clock_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Early and late arrival of the rising scan_clk edge at a pin, in ps
+proc scan_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(scan_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "cts: no scan_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Mean scan_clk arrival of the partitions' registers behind their pins, from
+# the tables that the partition's view sessions write
+proc partition_scan_mean {corner} {
+    set key BOX_LIBERTY_[string toupper $corner]
+    set table [file rootname [lindex $::env($key) 0]]_clocks.txt
+    set source [open $table]
+    foreach line [split [read $source] "\n"] {
+        if {[lindex $line 0] eq "scan_clk"} { set mean [lindex $line 4] }
+    }
+    close $source
+    if {![info exists mean]} { error "cts: no scan_clk line in $table" }
+    return $mean
+}
+
+set partition_pins [get_pins u_port*/scan_clk]
+set mux_pin [get_pins u_clock_mux.u_select/A2]
+set top_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_port* $name] || [string match *fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend top_registers $pin
+}
+
+# The top's registers stand a fixed time behind the mux, which a delay at a
+# branch root does not change
+set behind_mux {}
+foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $top_registers { set sum [expr {$sum + [scan_arrival $pin $corner]}] }
+    dict set behind_mux $corner [expr {$sum / [llength $top_registers] - [scan_arrival $mux_pin $corner]}]
+}
+
+# Offset of the top's register mean from the partitions', in ps
+proc scan_offset {corner} {
+    set partitions 0.0
+    foreach pin $::partition_pins { set partitions [expr {$partitions + [scan_arrival $pin $corner]}] }
+    set partitions [expr {$partitions / [llength $::partition_pins] + [partition_scan_mean $corner]}]
+    set top [expr {[scan_arrival $::mux_pin $corner] + [dict get $::behind_mux $corner]}]
+    expr {$top - $partitions}
+}
+
+proc report_scan_offsets {label} {
+    puts [format "cts: scan_clk %-24s offset %+7.1f ps at SS, %+7.1f ps at FF" $label [scan_offset slow] [scan_offset fast]]
+}
+report_scan_offsets "branches built"
+
+# Delay buffers at the root of the branch that must come later, one at a
+# time, until the offset at FF lies within the window
+lassign $scan_offset_window low high
+set offset [scan_offset fast]
+set branch [expr {$offset < $low ? "scan_clk_mux" : "scan_clk_partitions"}]
+set delay_count 0
+while {$offset < $low || $offset > $high} {
+    if {($branch eq "scan_clk_mux") != ($offset < $low)} {
+        error "cts: scan_clk offset passed the window, [format %+.1f $offset] ps at FF after $delay_count delay buffers"
+    }
+    if {$delay_count == $scan_delay_limit} {
+        error "cts: scan_clk offset still outside the window after $delay_count delay buffers"
+    }
+    set loads [lmap iterm [[$block findNet $branch] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    incr delay_count
+    split_loads $block $loads $scan_delay_cell ${branch}_delay_$delay_count ${branch}_$delay_count \
+        $root_x [expr {$root_y + 1.0}]
+    detailed_placement
+    estimate_parasitics -placement
+    set offset [scan_offset fast]
+    puts [format "cts: scan_clk delay buffer %d on %s, offset %+.1f ps at FF" $delay_count $branch $offset]
+}
+report_scan_offsets "$delay_count delay buffers"
+
+set scan_cells [tree_cells [$block findNet scan_clk]]
+foreach inst $scan_cells { $inst setDoNotTouch 1 }
+puts "cts: scan_clk tree of [llength $scan_cells] cells, held from repair"
+
+delete_clock [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 

@@ -90,6 +90,21 @@ set top_slew_margin   15
 set top_hold_margin        0
 set top_routed_hold_margin 16
 
+# Skew among the partition pins on the scan_clk tree, as for the core_clk
+# trunk
+set scan_clock_skew    20
+
+# Offset at FF of the top's scan_clk register mean from the partitions', on
+# the placement's estimate, which the routed tree keeps within about 7 ps
+# (specification, section 9.3). Each step is one more root buffer at the
+# head of the later branch, about 15 ps at FF.
+set scan_offset_window {8 22}
+set scan_delay_cell    BUFx24_ASAP7_75t_L
+set scan_delay_limit   40
+
+# Delay at each mapper ready pin (eco.tcl)
+set ready_delay_cell BUFx2_ASAP7_75t_R
+
 # The register files' clock taps lie this far ahead of their nearest leaf's
 # input at SS, so that they are clocked before the registers that launch
 # their inputs (cts.tcl)
