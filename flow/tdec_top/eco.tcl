@@ -67,27 +67,31 @@ puts "eco: $buffered port buffers put back"
 # ----------------------------------------------------------------------------
 
 # map{p}_ready runs from its port buffer into the partition's skid buffer
-# registers, whose hold the partition pads against its own budget and which
-# the top's repair leaves to it. Flat timing reads these paths up to 18 ps
-# worse than the top's view of the partition: on R31 map6_ready met hold by
-# 4.9 ps at FF flat and by 23.4 ps at the top. Each ready input therefore
-# gets one buffer at its partition pin, which drives the pin's 8 fF: the top
-# read their setup at +47.4 ps or more at SS, and a BUFx12f there costs
-# about 23 ps of it (an HB1xp67 cost 105 ps, a BUFx2 50 ps, a BUFx4f
-# 29 ps, which left the top's setup at +19.2 ps); flat hold at FF then
-# rose to +8.0 ps, where a partition output into the spine is the worst.
+# registers, whose hold the partition pads against its own budget. Flat
+# timing reads these paths up to 18 ps worse at FF in func than the top's
+# view of the partition (R31), and release 1.2 put a BUFx12f at each ready
+# pin for it. Shift now times them too: flat timing at FF asks about 4 ps
+# more than the BUFx12f gave, and the top's view at SS, which counts from
+# the top's own scan_clk mean 25 ps before the block's, about 30 ps more.
+# The hold repair met that with an HB1xp67 in front of the BUFx12f (R33c),
+# 52 ps at SS, and left flat setup at SS at +5.1 ps on map4_ready. Each
+# ready input therefore gets one BUFx2 at its partition pin instead, about
+# 27 ps more than a BUFx12f at SS, and the repair leaves these nets alone.
 foreach name $partition_names {
     if {![regexp {^u_port(\d+)$} $name -> index]} continue
     set iterm [[$block findInst $name] findITerm map_ready]
     set box [$iterm getBBox]
     insert_buffer -load_pins [get_pins $name/map_ready] \
-        -buffer_cell BUFx12f_ASAP7_75t_L \
+        -buffer_cell $ready_delay_cell \
         -buffer_name map_ready_delay_$index \
         -net_name map_ready_delayed_$index \
         -location [list [expr {double([$box xMax]) / $dbu + 2.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
 set ready_delays [get_cells map_ready_delay_*]
 set_dont_touch $ready_delays
+foreach cell $ready_delays {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell]]
+}
 puts "eco: [llength $ready_delays] delay cells on the ready inputs"
 
 # The select inverters stand on their muxes since the route stage
