@@ -69,3 +69,21 @@ set_input_delay  {*}$scan -min    0 $shift_inputs
 set_input_delay  {*}$scan -max 3000 $shift_inputs
 set_output_delay {*}$scan -min    0 $shift_outputs
 set_output_delay {*}$scan -max 3000 $shift_outputs
+
+# ----------------------------------------------------------------------------
+# The top's own reference
+# ----------------------------------------------------------------------------
+
+# A session that reads the partitions as timing views sees only the top's
+# registers, so the reference above is then the top's own. The top's
+# scan_clk mean cannot stand at the block's mean at both corners
+# (specification, section 9.3): it stands about 25 ps before it at SS and
+# 20 ps after it at FF. The ports that the top's registers capture or
+# launch would meet hold there and miss against the block's mean, so their
+# hold budgets are harder by that much, the inputs for FF and the outputs
+# for SS. Flat timing sees every register and takes the budgets as they
+# stand.
+if {![get_property [get_cells u_port0] is_hierarchical]} {
+    set_input_delay  {*}$scan -min -20 [get_ports {scan_in* rst_n cfg_in_data* cfg_in_valid cfg_in_last cfg_out_ready}]
+    set_output_delay {*}$scan -min -30 [get_ports {cfg_out_data* cfg_out_valid cfg_out_last cfg_in_ready}]
+}
