@@ -17,9 +17,19 @@ if {$mode ni {func shift}} { give_up "mode $mode is neither func nor shift" }
 set core_insertion_limit 595
 set core_skew_limit      100
 
-# scan_clk limits by corner, provisional
-set scan_insertion_limit [dict create SS 800 FF 500]
-set scan_skew_limit      [dict create SS 120 FF  90]
+# scan_clk budgets by corner (specification, section 9.3). The skew is
+# taken between the registers of the two levels in each direction, since a
+# crossing end from a partition into the top keeps less hold margin than
+# one the other way. The lockup latches are left out, as they keep about
+# half a period.
+set scan_insertion_limit        [dict create SS 800 FF 450]
+set scan_partition_to_top_limit [dict create SS 151 FF  70]
+set scan_top_to_partition_limit [dict create SS 214 FF 104]
+# How far a register may stand after and before the mean arrival, which the
+# port budgets count from, by level: {after before}
+set scan_mean_limits [dict create \
+    partitions [dict create SS {118 174} FF {56 78}] \
+    top        [dict create SS {157 187} FF {64 84}]]
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
@@ -137,7 +147,7 @@ if {$mode eq "func"} {
     # measured at its rising clock like the flops, so that all sinks compare
     # on one edge of the tree.
     set root [rise_arrival [get_ports scan_clk] max]
-    set levels [dict create "top registers" {} "top lockup latches" {}]
+    set levels [dict create "top registers" {} "top lockup latches" {} "partition lockup latches" {}]
     foreach instance $ports { dict set levels $instance {} }
     set arrivals {}
     foreach pin [all_registers -clock scan_clk -clock_pins] {
@@ -147,10 +157,10 @@ if {$mode eq "func"} {
         set arrival [expr {[rise_arrival $pin max] - $root}]
         lappend arrivals $arrival
         set instance [lindex [split [get_full_name $cell] /] 0]
-        if {$instance in $ports} {
+        if {[string match DLL* $master]} {
+            set level [expr {$instance in $ports ? "partition lockup latches" : "top lockup latches"}]
+        } elseif {$instance in $ports} {
             set level $instance
-        } elseif {[string match DLL* $master]} {
-            set level "top lockup latches"
         } else {
             set level "top registers"
         }
@@ -169,11 +179,22 @@ if {$mode eq "func"} {
     set latest         [tcl::mathfunc::max {*}$arrivals]
     set earliest       [tcl::mathfunc::min {*}$arrivals]
     set insertion_limit [dict get $scan_insertion_limit $corner]
-    set skew_limit      [dict get $scan_skew_limit $corner]
     judge "scan_clk insertion $corner" [expr {$latest <= $insertion_limit}] \
         [format "%.1f ps, limit %d ps" $latest $insertion_limit]
-    judge "scan_clk skew $corner" [expr {$latest - $earliest <= $skew_limit}] \
-        [format "%.1f ps over %d sinks, limit %d ps" [expr {$latest - $earliest}] [llength $arrivals] $skew_limit]
+    puts [format "note  scan_clk skew %s %.1f ps over all %d sinks, latches included" \
+        $corner [expr {$latest - $earliest}] [llength $arrivals]]
+
+    set top [dict get $levels "top registers"]
+    set partitions {}
+    foreach instance $ports { lappend partitions {*}[dict get $levels $instance] }
+    set limit [dict get $scan_partition_to_top_limit $corner]
+    set skew  [expr {[tcl::mathfunc::max {*}$top] - [tcl::mathfunc::min {*}$partitions]}]
+    judge "scan_clk skew into top $corner" [expr {$skew <= $limit}] \
+        [format "%.1f ps, latest top register less earliest partition register, limit %d ps" $skew $limit]
+    set limit [dict get $scan_top_to_partition_limit $corner]
+    set skew  [expr {[tcl::mathfunc::max {*}$partitions] - [tcl::mathfunc::min {*}$top]}]
+    judge "scan_clk skew from top $corner" [expr {$skew <= $limit}] \
+        [format "%.1f ps, latest partition register less earliest top register, limit %d ps" $skew $limit]
 
     # ------------------------------------------------------------------------
     # Port budgets' reference
@@ -183,11 +204,14 @@ if {$mode eq "func"} {
     # early and late, at the rising-edge registers that a session sees. The
     # top's own session sees only its own registers.
     set sums [dict create top {0 0} every {0 0}]
+    set spans [dict create top {} partitions {}]
     foreach pin [all_registers -rise_clock scan_clk -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[string match fakeregfile* [get_property $cell ref_name]]} continue
         set arrival [expr {([rise_arrival $pin min] + [rise_arrival $pin max]) / 2 - $root}]
-        set groups [expr {[lindex [split [get_full_name $cell] /] 0] in $ports ? {every} : {top every}}]
+        set inside [expr {[lindex [split [get_full_name $cell] /] 0] in $ports}]
+        dict lappend spans [expr {$inside ? "partitions" : "top"}] $arrival
+        set groups [expr {$inside ? {every} : {top every}}]
         foreach group $groups {
             lassign [dict get $sums $group] total count
             dict set sums $group [list [expr {$total + $arrival}] [incr count]]
@@ -202,6 +226,19 @@ if {$mode eq "func"} {
     lassign $means top_mean every_mean
     puts [format "note  scan_clk mean arrival %s: %.1f ps at the top's own registers, %.1f ps at every register, %.1f ps apart" \
         $corner $top_mean $every_mean [expr {$top_mean - $every_mean}]]
+
+    # A port end's margin depends on how far its register stands from the
+    # mean, later for an input and earlier for an output
+    dict for {level values} $spans {
+        set late  [expr {[tcl::mathfunc::max {*}$values] - $every_mean}]
+        set early [expr {$every_mean - [tcl::mathfunc::min {*}$values]}]
+        set limit [dict get $scan_mean_limits $level $corner]
+        lassign $limit late_limit early_limit
+        judge "scan_clk $level after mean $corner" [expr {$late <= $late_limit}] \
+            [format "%.1f ps, limit %d ps" $late $late_limit]
+        judge "scan_clk $level before mean $corner" [expr {$early <= $early_limit}] \
+            [format "%.1f ps, limit %d ps" $early $early_limit]
+    }
 
     # ------------------------------------------------------------------------
     # Slack at every end

@@ -47,6 +47,27 @@ proc latest_arrival {pin} {
     return [tcl::mathfunc::max {*}$latest]
 }
 
+# Earliest arrival at a pin, rise or fall, in ps
+proc earliest_arrival {pin} {
+    set earliest {}
+    foreach edge {rise fall} {
+        set value [get_property $pin arrival_min_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            lappend earliest $value
+        }
+    }
+    if {![llength $earliest]} { give_up "no early arrival at [get_full_name $pin]" }
+    return [tcl::mathfunc::min {*}$earliest]
+}
+
+# Late scan_clk arrival at the clock pin of a load's cell, from the block
+# pin, or nothing for a cell without one
+proc clock_arrival {pin root} {
+    set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter {name == CLK}]
+    if {![llength $clock]} { return {} }
+    expr {[rise_arrival $clock max] - $root}
+}
+
 # Each mux is an AO22 that takes its select on A1 and the inverted select on
 # B1, as tdec_clock_mux and tdec_reset_sync instantiate it
 proc select_pins {pattern} {
@@ -66,21 +87,33 @@ set classes [list \
 # Latest arrival after each pin changes
 # ----------------------------------------------------------------------------
 
-puts [format "%-9s %-19s %-10s %6s %9s  %s" from class level loads "latest ps" "latest load"]
+# The earliest arrival bounds how soon after the last scan_clk edge either
+# pin may change: a load's own clock arrives its insertion after the edge
+# at the block pin, and the hold figure is the largest insertion less
+# earliest arrival over the class.
+set root [rise_arrival [get_ports scan_clk] max]
+puts [format "%-9s %-19s %-10s %6s %9s %11s %9s  %s" from class level loads "latest ps" "earliest ps" "hold ps" "latest load"]
 foreach {class control pins} $classes {
     if {![llength $pins]} { give_up "no $class found" }
     set change [latest_arrival [get_ports $control]]
+    set early_change [earliest_arrival [get_ports $control]]
     set rows [dict create top {} partitions {}]
     foreach pin $pins {
         set level [expr {[lindex [split [get_full_name $pin] /] 0] in $ports ? "partitions" : "top"}]
-        dict lappend rows $level [list [expr {[latest_arrival $pin] - $change}] $pin]
+        set earliest [expr {[earliest_arrival $pin] - $early_change}]
+        set insertion [clock_arrival $pin $root]
+        set hold [expr {[llength $insertion] ? $insertion - $earliest : "-"}]
+        dict lappend rows $level [list [expr {[latest_arrival $pin] - $change}] $pin $earliest $hold]
     }
     dict for {level loads} $rows {
         if {![llength $loads]} {
-            puts [format "%-9s %-19s %-10s %6d %9s" $control $class $level 0 -]
+            puts [format "%-9s %-19s %-10s %6d %9s %11s %9s" $control $class $level 0 - - -]
             continue
         }
         lassign [lindex [lsort -real -decreasing -index 0 $loads] 0] latest pin
+        set earliest [tcl::mathfunc::min {*}[lmap load $loads { lindex $load 2 }]]
+        set holds [lmap load $loads { expr {[lindex $load 3] eq "-" ? [continue] : [lindex $load 3]} }]
+        set hold [expr {[llength $holds] ? [format %.1f [tcl::mathfunc::max {*}$holds]] : "-"}]
 
         # The latest path through the load must start at the pin. The fanin
         # walk of the router's timer stops at the partition pins, so paths
@@ -91,7 +124,8 @@ foreach {class control pins} $classes {
             if {$start ne $control} { give_up "[get_full_name $pin] is reached from $start, not $control" }
         }
 
-        puts [format "%-9s %-19s %-10s %6d %9.1f  %s" $control $class $level [llength $loads] $latest [get_full_name $pin]]
+        puts [format "%-9s %-19s %-10s %6d %9.1f %11.1f %9s  %s" $control $class $level [llength $loads] $latest \
+            $earliest $hold [get_full_name $pin]]
     }
 }
 
