@@ -55,11 +55,21 @@ and the top synchronizes ``rst_n`` for its own logic. A lane FIFO is held empty
 while either of its domains is in reset, and the core side sees the lane reset
 through a synchronizer into ``core_clk``.
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1. The root mux of every tree
-(``tdec_clock_mux``) selects ``scan_clk``, every domain reset comes straight
-from its pin through the bypass mux after the synchronizer, and ``scan_en``
-drives the test enable of every clock gate. Capture uses the functional clocks
-and is timed in func mode.
+In shift mode ``scan_mode`` and ``scan_en`` are 1. ``scan_mode`` drives the
+select of the root mux of every tree (``tdec_clock_mux``), which then passes
+``scan_clk``, and of every reset bypass mux, which then passes the domain's
+reset straight from its pin past the synchronizer. ``scan_en`` drives the
+scan enable of every scan flop and the test enable of every clock gate.
+Capture uses the functional clocks and is timed in func mode.
+
+The root muxes are AND-OR cells with no glitch-free stop, so ``scan_mode`` may
+change only while ``scan_clk``, ``core_clk`` and every ``lane_fclk`` are low
+at the block pins. The lane clocks are forwarded by the decoders, so the chip
+must stop them around every change of ``scan_mode``. The first edge of any
+clock after a change of ``scan_en`` or ``scan_mode`` must wait for the latest
+arrival of that pin at its loads, and a change must wait after the last
+``scan_clk`` edge for the hold time at its loads, both given in the
+integration notes from the run of section 11.
 
 Shift is timed across the partition pins as well as inside each level. The
 top distributes ``scan_clk`` to the partitions' ``scan_clk`` pins and to its
@@ -707,7 +717,7 @@ The shift ends that cross the boundary, and the hold margin that each would
 keep if its launch and capture clocks arrived together, are listed in the
 following table. The margins are taken from flat timing of release 1.2 in
 shift, with the launch and capture latency taken back out of each end's
-slack, and they carry that layout's derates and hold cells.
+slack, so they carry that layout's derates and hold cells.
 
 =========================================  ====================  ======  ======
 Crossing end                               Launch to capture     SS      FF
@@ -717,38 +727,67 @@ partition outputs into spine registers     partition to top      159 ps  74 ps
 spine registers into partition inputs      top to partition      225 ps  110 ps
 (context read, sweep select, settings)
 map_ready into the partition skid buffer   port to partition     124 ps  59 ps
-map outputs to their ports                 partition to port     183 ps  82 ps
 lane inputs into the capture flops         port to partition     226 ps  102 ps
-reset removal at the synchronizers         port to partition     222 ps  105 ps
+reset removal in the partitions            port to partition     222 ps  105 ps
+map outputs                                partition to port     183 ps  82 ps
 scan_out ports                             partition to port     330 ps  155 ps
-scan_in into the top's first flops, and    half a period behind  5 ns    5 ns
-the partitions' scan_in behind the top's   a lockup latch
-lockup latches
+cfg inputs into the top's registers        port to top           165 ps  68 ps
+scan_in into the top's first flops         port to top           202 ps  88 ps
+reset removal at the top's synchronizer    port to top           200 ps  93 ps
+cfg outputs                                top to port           197 ps  88 ps
+partition scan_in behind the top's         top to partition      5 ns    5 ns
+lockup latch
 =========================================  ====================  ======  ======
 
-A port counts from the mean arrival over every register, so a port end is
-bounded by how far its register stands from the mean, and a register to
-register end by the skew between its two registers. The least margin of the
-register to register ends sets the skew budget across the hierarchy, less a
-reserve of about 5%, and the least margin of the port ends sets how far any
-register may stand from the mean. Both are listed in the following table,
-together with the insertion, which is held below release 1.2's 1,038 ps at
-SS so that the derates on the clock paths cost the crossing ends no more
-than the margins above already carry.
+Each top lockup latch stands beside the partition scan_in pin that it
+drives and is open while the top's clock is low, so the chain hands over
+with half a period of margin either way, and the latches are left out of
+the budgets. A port counts from the mean arrival over every register, so a
+port end is bounded by how far its register stands from the mean, and a
+register to register end by the skew between its two registers. Each budget
+is the least margin of its ends less 5%, taken per direction, since a top
+that is early loads the ends from the top and a top that is late loads the
+ends into it. The budgets are listed in the following table.
 
 =====================================================  ======  ======
 Budget                                                 SS      FF
 =====================================================  ======  ======
-skew, latest less earliest over every register and     150 ps  70 ps
-latch that shift clocks
-any register against the mean arrival                  120 ps  55 ps
+latest top register less earliest partition register   151 ps  70 ps
+latest partition register less earliest top register   214 ps  104 ps
+a partition register after the mean                    118 ps  56 ps
+a partition register before the mean                   174 ps  78 ps
+a top register after the mean                          157 ps  64 ps
+a top register before the mean                         187 ps  84 ps
+spread of the partition pins on the tree               20 ps   20 ps
 insertion from the block pin, latest register          800 ps  450 ps
 =====================================================  ======  ======
 
-With the measured spreads, the FF skew budget allows ``o`` up to about
-+20 ps, and the SS budget allows ``o`` down to about -75 ps. The tree aims
-at ``o`` of 0 to +10 ps at FF, which the ratios above put at about -60 ps at
-SS, so the mux input is reached about 100 ps before the partition pins at SS.
+The insertion bounds the clock path that two registers of a crossing end do
+not share, on which the derates act. Release 1.2's pairs ran up to about
+1,000 ps apart from the block pin at SS, so 800 ps keeps the derates' cost
+within the margins above.
+
+With the spreads of the first table and the pin spread, the two skew
+budgets put ``o`` between -52 and +15 ps at FF and between -119 and +62 ps
+at SS. The top's port ends narrow this further. Their budgets count from the
+mean of every register of the block, but the top's sign-off and repair see
+only the top's registers and count from their mean, which stands ``o`` away
+at each corner. Where the two differ, the top pads an end that flat timing
+finds met or leaves one that flat timing finds short. With ``o`` between
+-60 and 0 ps at SS, every choice leaves about 55 ps of difference at one
+corner or the other, and the layout takes it as about -25 ps at SS and
++20 ps at FF (R33). The top's shift constraints therefore make the hold
+budget 20 ps harder at the inputs that its own registers capture and 30 ps
+harder at the outputs that they launch, in the sessions that read the
+partitions as views. Flat timing takes the budgets as they stand.
+
+The top's scan_clk distribution is built in its clock tree stage. The
+branch to the partitions is a tree balanced among the eight pins, the branch
+to the mux a buffered run up the spine, and both start at buffers beside the
+block pin. The mux branch is then given more root buffers, one at a time,
+until the offset at FF on the placement's estimate lies between +8 and
++22 ps. Each buffer moves it by about 15 ps at FF and 29 ps at SS, and R33
+took two.
 
 10 Power grid
 =============
