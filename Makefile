@@ -26,7 +26,7 @@ TOP_COMMON := $(COMMON) flow/tdec_top/settings.tcl flow/tdec_top/common.tcl tool
         port-synth port-floorplan port-scan port-gplace port-place port-views port-image \
         port-stitch port-cts port-route port-final port-gds port-signoff \
         top-synth top-floorplan top-scan top-place top-image tool-versions \
-        top-stitch top-cts top-route top-final top-gds top-signoff top-eco
+        top-stitch top-cts top-route top-final top-gds top-signoff top-eco top-scan-image
 
 synth:     port-synth top-synth
 floorplan: port-floorplan top-floorplan
@@ -436,6 +436,15 @@ $(TOP)/eco.gds: $(TOP)/eco.def $(TOP_PORT)/eco.gds
 $(TOP)/eco.png: $(TOP)/eco.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/eco.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	$(call picture,flow/image.tcl,$(TOP)/logs/eco_image.log)
+
+# The ECO top with the scan_clk tree's wires, its buffers and the root mux
+# marked over the partitions and the top's own cells
+top-scan-image: $(TOP)/scan_tree.png
+
+$(TOP)/scan_tree.png: $(TOP)/eco.def $(TOP_PORT)/tdec_port.lef scripts/scan_tree_picture.py
+	python3 scripts/scan_tree_picture.py --def $(TOP)/eco.def \
+	    --lef $(GDS_LEFS) $(TOP_PORT)/tdec_port.lef $(STREAM_MACRO_LEFS) \
+	    --image $@ --width 1200 > $(TOP)/logs/scan_tree_image.log 2>&1
 
 # The whole sign-off of the top, on the ECO layout, which needs the
 # partition's own to pass
