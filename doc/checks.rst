@@ -163,15 +163,33 @@ scan-flop SI    SI of every scan flop                             setup, hold
 scan_clk insertion is the late rising arrival at every register and latch
 that scan_clk reaches (the register files aside), less the arrival at the
 scan_clk pin. A lockup latch is taken at its rising clock like the flops.
-Skew is the spread of those arrivals over both levels, and the figures are
-also printed for the top's registers, the top's lockup latches and each
-partition. The scan_clk limits are provisional and are set at the head of
-the script.
+The figures are printed for the top's registers, the top's lockup latches,
+the partitions' lockup latches and each partition. The insertion and the
+skew between the levels' registers are judged against the specification's
+budgets (section 9.3), which stand at the head of the script, as listed in
+the following table. The skew over every sink, latches included, is printed
+as a note.
+
+=================================================  ======  ======
+Judgement                                          SS      FF
+=================================================  ======  ======
+insertion, latest sink                             800 ps  450 ps
+latest top register less earliest partition        151 ps  70 ps
+register
+latest partition register less earliest top        214 ps  104 ps
+register
+a partition register after / before the mean       118 /   56 /
+                                                   174 ps  78 ps
+a top register after / before the mean             157 /   64 /
+                                                   187 ps  84 ps
+=================================================  ======  ======
 
 The port budgets of shift count from the register nearest the mean scan_clk
 arrival. Flat timing takes that mean over the registers of both levels,
 while the top's own sign-off sees only the top's registers. A note gives
-both means, each midway between the early and late arrivals.
+both means, each midway between the early and late arrivals. The top's shift
+constraints make some port budgets harder only where the partitions are
+timing views, so flat timing reads the budgets as they stand.
 
 6 Threshold share
 =================
@@ -273,7 +291,9 @@ reset bypass select  scan_mode  A1 and B1 of the AO22 in every ``tdec_reset_sync
 ===================  =========  ==================================================
 
 For each class and level (top and partitions) the session prints the number
-of loads and the latest arrival after the pin changes, with the load that
-has it. The table gives the tester's settling time for the integration notes
+of loads, the latest and the earliest arrival after the pin changes, and the
+load with the latest. For the loads with a clock pin it also prints the
+largest insertion of that clock less the earliest arrival, which is how long
+the pin must hold after the last scan_clk edge at the block pin. The table gives the tester's settling time for the integration notes
 and has no limit. The session fails when a class has no load, a load has no
 arrival, or the latest path through a load starts at another pin.

@@ -16,7 +16,10 @@ architecture, and were reviewed in the same way. Cases R3-1 to R3-7 came up
 in the closure work, from simulations of the frozen RTL against the interface
 document, from the surviving mutants and from flat timing. Cases R4-1 to
 R4-3 came up in release 1.2's comparison of the partition's views with flat
-timing. Testbench runs are named as the testbench names them, and flow
+timing. Findings R5-1 to R5-8 come from the review of the scan_clk
+distribution and of shift timing across the levels (specification, sections
+2, 9.3 and 11), by a reviewer who had no part in that plan and worked from
+the requirements and the changed sections alone. Testbench runs are named as the testbench names them, and flow
 checks by their script.
 
 The findings are listed in the following table.
@@ -149,10 +152,51 @@ R4-2    The partition's views were timed on the         minor     The views are 
         router's extraction, and read settings and                of the partition. Lane and pcfg_ready hold
         lane hold up to 34.4 ps kinder than flat                  stay up to 12.4 ps kinder, since a view pin
         timing.                                                   holds its wire as capacitance alone (listed).
-R4-3    In shift mode scan_clk reaches the partitions   minor     None yet. No partition pin is timed through     view correlation check,
-        122 to 712 ps after the block pin and the                 the views in shift mode, so sign-off does not   listed open
-        top's registers about 825 ps after it. Flat               see these ends. The other negative ends are D
-        timing reads shift hold at -27.4 ps on the                inputs that shift does not load, and the
-        scan_out ports, against their 0 ns budget,                resets are held during shift, so no chain
-        and -134.0 ps on the lane reset removal.                  loses a bit at the block's own registers.
+R4-3    In shift mode scan_clk reached the partitions   serious   The top builds a scan_clk tree to the           flat timing (shift), view
+        122 to 712 ps after the block pin, one after              partition pins and its root mux, balanced on    correlation check
+        another, and the top's registers about 825 ps             the registers behind each (specification,
+        after it. Flat timing read shift hold at                  section 9.3), and the partition's views carry
+        -406.5 ps into the spine, -27.4 ps on the                 the shift arcs. On R33 flat shift timing meets
+        scan_out ports against their 0 ns budget and              every end: hold +36.3 ps at SS and +6.1 ps at
+        -134.0 ps on the lane reset removal, and no               FF, scan_out +223.2 / +123.3 ps, reset removal
+        partition pin was timed in shift at the top.              +121.1 / +22.2 ps.
+R5-1    Leaving shift, scan_mode falls while a          serious   No glitch-free stop is added, since the RTL     integration notes, scan
+        forwarded lane clock is high, and the AND-OR              stays as released. Specification section 2      enable run
+        root mux gives that lane's tree an edge that              names the selects and states the sequence:
+        the rest of its chain does not see. No rule               every clock low at the pins while scan_mode
+        covered the first capture edge after scan_en              changes, the lane clocks stopped by the chip,
+        or scan_mode changes.                                     and the first edge of any clock after the
+                                                                  latest arrival of either pin.
+R5-2    Only the latest arrival of scan_en and          serious   The scan enable run also gives the earliest     scan enable run
+        scan_mode was to be reported. A change soon               arrival at every load and the hold time after
+        after the last scan_clk edge can reach an                 the last scan_clk edge, which the integration
+        early SE pin before a late register's clock,              notes state.
+        which then loads D.
+R5-3    The aim of o = 0 to +10 ps at FF, -60 ps at SS  serious   Skew budgets per direction, latches left out,   flat timing (shift)
+        and a 100 ps lead did not agree, and at o = 0             a pin spread budget, and the window for o
+        ps at FF the SS skew reached 152 ps against a             recomputed from them and from the top's own
+        symmetric budget of 150 ps that ignored pin               port ends. The tree's loop aims inside that
+        spread and counted latches.                               window.
+R5-4    scan_in into the top's first flops was listed   minor     The ends are listed with their measured         flat timing (shift)
+        behind a lockup latch, and the top's cfg ports            margins, and the budgets against the mean are
+        and reset synchronizer were missing from the              given per level and direction.
+        crossing ends.
+R5-5    A top lockup latch placed far from its          minor     Each latch stands beside the scan_in pin that   top sign-off (func)
+        partition would give the long wire to scan_in             it drives (the stitching stage places it
+        only half a cycle in func mode.                           there), now stated in section 9.3.
+R5-6    The top's shift SDC counts its port budgets     note      Flat timing reports the difference at SS and    flat timing (shift)
+        from the mean of its own registers, which                 FF and judges the ports against the block's
+        stands o away from the block's mean.                      mean. The top's own outputs (cfg_out,
+                                                                  cfg_in_ready) get a hold budget 35 ps harder
+                                                                  in shift, as section 7.1 does for the
+                                                                  configuration outputs in func, and the hand-
+                                                                  off SDC carries it.
+R5-7    The top's register tree scales 1.57 times from  note      Section 9.1 holds for core_clk, whose flat      flat timing (func, shift)
+        FF to SS against 1.91 for the partition's                 skew is measured at both corners. The shift
+        shift path, unlike section 9.1's claim of                 path differs and section 9.3 balances it for
+        tracking.                                                 both corners.
+R5-8    The insertion budget was argued on the          note      Section 9.3 argues the budget on that path.     flat timing (shift)
+        insertion alone, while the derates act on the
+        clock path that the two registers of an end do
+        not share.
 ======  ==============================================  ========  ==============================================  ==========================

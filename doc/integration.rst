@@ -376,21 +376,71 @@ function    0           0          functional clocks,      as in func mode
                                    scan_clk held low
 ==========  ==========  =========  ======================  ======================
 
-In shift mode the root mux of every tree selects ``scan_clk``, and
-``scan_en`` opens every clock gate. The root muxes are plain AND-OR cells, so
-``scan_mode`` may change only while ``scan_clk`` and the functional clocks are
-low. Shift is timed with every scan port at 0 to 3.0 ns from the mean arrival
-of ``scan_clk``, and capture is timed in func mode.
+In shift mode ``scan_mode`` sets the root mux of every tree to ``scan_clk``
+and every reset bypass to its pin, and ``scan_en`` selects SI at every scan
+flop and opens every clock gate. The root muxes are plain AND-OR cells with
+no glitch-free stop, so ``scan_mode`` may change only while ``scan_clk``,
+``core_clk`` and every ``lane_fclk`` are low at the block pins. The lane
+clocks come from the decoders, so the chip must stop them around each change
+of ``scan_mode``.
 
-Shift is timed inside each level, but not across the partition pins. The
-partition's views hold no scan_clk arc, so the top's sign-off does not time
-a partition pin in shift. In shift ``scan_clk`` reaches the partitions 122
-to 712 ps after the block pin, one after another up the column, and the
-top's registers about 825 ps after it. Flat timing in shift reads hold down
-to -406.5 ps on D inputs, which shift does not load. On R31 it read the
-``scan_out`` ports at -27.4 ps against their 0 ns budget, and the lane reset
-removal at -134.0 ps with the resets held. The chip's scan timing should be
-judged flat across both levels.
+Both select pins are held by case analysis in both modes, so no mode times
+them. A flat run at SS and FF (``make check-scan-enable``) takes them as data
+instead, and the tester's rules follow from its figures on R33, which are
+listed in the following table.
+
+===============================================  ========  ========
+Rule                                             SS        FF
+===============================================  ========  ========
+``scan_en`` change to the next edge of any       3.36 ns   1.59 ns
+clock, from its latest arrival at a scan
+enable (partitions) and a clock-gate test
+enable (2.99 ns)
+``scan_mode`` change to the next edge of any     1.14 ns   0.56 ns
+clock, from its latest arrival at a root mux
+or reset bypass select
+last ``scan_clk`` edge to a change of            0.58 ns   0.39 ns
+``scan_en``, from its earliest arrival at the
+top's scan enables against their clock
+===============================================  ========  ========
+
+Each figure is taken from the block pins and leaves out the cells' own setup
+and hold times, which the tester adds. A tester that shifts at 100 MHz and
+changes ``scan_en`` midway between two ``scan_clk`` edges meets every rule.
+
+Shift is timed in three places. Each level's sign-off times its own shift
+ends with its shift constraints, the top on the partition's views, which
+carry the arcs of both modes. Flat timing joins both levels' netlists and
+extraction and times every shift end with the top's shift constraints. The
+top drives ``scan_clk`` to the partition pins and to its root mux on a tree
+of its own, and on R33 flat timing at SS and FF reads the figures in the
+following table, with the shift constraints' 28 ps setup and 10 ps hold
+uncertainty in.
+
+=============================================  ==========  ==========
+Figure                                         SS          FF
+=============================================  ==========  ==========
+``scan_clk`` insertion, latest register        677.6 ps    429.8 ps
+skew, latest top less earliest partition       44.6 ps     67.6 ps
+register
+skew, latest partition less earliest top       97.0 ps     21.5 ps
+register
+worst hold over every shift end                +36.3 ps    +6.1 ps
+``scan_in`` ports, hold                        +143.0 ps   +17.7 ps
+``scan_out`` ports, hold                       +223.2 ps   +123.3 ps
+reset removal                                  +121.1 ps   +22.2 ps
+worst setup over every shift end               +3.32 ns    +3.63 ns
+=============================================  ==========  ==========
+
+The shift budgets of every port count from the mean ``scan_clk`` arrival at
+the block's registers, as flat timing takes it. The hand-off SDC of the top
+counts from the register nearest the mean of the top's own registers, since a
+chip that reads the partitions as views sees no other register. On R33 that
+mean stands 24.8 ps before the block's at SS and 20.2 ps after it at FF, so
+the top's SDC makes the hold budget 20 ps harder at the inputs that the top's
+registers capture and 30 ps harder at the outputs that they launch, and a
+chip that times the block from its views keeps every port within its budget
+at both corners.
 
 10 Hand-off views
 =================
@@ -405,7 +455,8 @@ View       tdec_top                                        tdec_port
 GDS        the top with the eight partitions merged        the partition
 LEF        abstract that keeps the top's own shapes, so    abstract of the partition
            the reserved M7 stripes stay open
-Liberty                                                    SS, TT and FF, func mode
+Liberty                                                    SS, TT and FF, with the arcs
+                                                           of func and shift
 netlist    after routing and the ECO, with scan, without   after routing, with scan,
            fill and tap cells                              without fill and tap cells
 SPEF       extracted from the final database, one file     extracted from the final
@@ -450,22 +501,21 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           ECO partition SIGNOFF PASS. Top on its views SIGNOFF   P5e, R32
-                           OPEN: 26 checks pass, the two lane-pin items and the
-                           top's frozen table stay open as tool rows, so the top
-                           fails the release bars.
-abutted lane pins          sign-off cannot see the partition's port buffer        R32
+sign-off verdict           ECO partition SIGNOFF PASS. Top on its views SIGNOFF   P5e, R33
+                           OPEN: 27 checks pass, and the two lane-pin items stay
+                           open as tool rows, so the top fails the release bars.
+abutted lane pins          sign-off cannot see the partition's port buffer        R33
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-top's frozen table         the ECO leaves the top's database as it is, and the    R32
-                           frozen check refuses a start equal to the layout, so
-                           the top's frozen figures are not measured
-views against flat timing  the top reads map_ready hold up to 16.0 ps, lane       R32, P5e
-                           hold 9.5 ps and pcfg_ready hold 5.7 ps kinder than
-                           flat timing, and no partition pin in shift
-                           (section 9); flat timing is their figure
-thin margin                partition hold +6.1 ps (shift, FF)                     P5e
+views against flat timing  the top reads map_ready hold up to 12.6 ps and lane   R33, P5e
+                           hold 8.2 ps kinder than flat timing in func, and the
+                           port classes up to 28.5 ps kinder in shift, where it
+                           counts from its own registers (section 9); flat
+                           timing is their figure
+thin margins               partition hold +6.1 ps and top hold +5.5 ps (shift,    P5e, R33
+                           FF); scan_clk skew into the top 67.6 ps against
+                           70 ps at FF
 map outputs at the top     the top's own setup reads the map outputs about 51 ps  R27
                            kinder than flat timing (section 4.4); flat timing
                            is their figure

@@ -28,32 +28,17 @@ tdec_port_eco,synth_cells,32909
 tdec_port_eco,timed_endpoints,45835
 tdec_port_eco,wire_length_um,368426
 tdec_top,bench_blocks_per_cycle,16
-tdec_top,cell_area_um2,5511.39
+tdec_top,cell_area_um2,5459.38
 tdec_top,core_area_um2,143042
 tdec_top,die_area_um2,143933
 tdec_top,die_aspect,2.00636
 tdec_top,excepted_endpoints,54
-tdec_top,exceptions,9
-tdec_top,hold_slack_ns,0.011945
+tdec_top,exceptions,10
+tdec_top,hold_slack_ns,0.005547
 tdec_top,max_delays_ns,0.941
 tdec_top,period_ns,0.941
-tdec_top,power_mw,429.39
-tdec_top,setup_slack_ns,0.027865
-tdec_top,synth_cells,23124
-tdec_top,timed_endpoints,37373
-tdec_top,wire_length_um,599517
-tdec_top_eco,bench_blocks_per_cycle,16
-tdec_top_eco,cell_area_um2,5511.39
-tdec_top_eco,core_area_um2,143042
-tdec_top_eco,die_area_um2,143933
-tdec_top_eco,die_aspect,2.00636
-tdec_top_eco,excepted_endpoints,54
-tdec_top_eco,exceptions,9
-tdec_top_eco,hold_slack_ns,0.011945
-tdec_top_eco,max_delays_ns,0.941
-tdec_top_eco,period_ns,0.941
-tdec_top_eco,power_mw,429.428
-tdec_top_eco,setup_slack_ns,0.027865
-tdec_top_eco,synth_cells,23225
-tdec_top_eco,timed_endpoints,37373
-tdec_top_eco,wire_length_um,599517
+tdec_top,power_mw,430.042
+tdec_top,setup_slack_ns,0.030153
+tdec_top,synth_cells,23123
+tdec_top,timed_endpoints,47077
+tdec_top,wire_length_um,602940

@@ -67,6 +67,13 @@ R32d  ECO on final                +22.2      0        +16.1    4         0      
 R32p  ECO on final                +22.1      0        +16.1    4         0      39,988  R32d with partition ends padded to 22 ps
 R32   ECO on final, whole s-off   +26.0      0        +16.1    0         0      40,879  242 spares on P5; 26 pass, levels (P5's old row)
 R32e  sign-off on P5e's views     +27.9      0        +11.9    0         0      40,879  s-off figures; OPEN on tool rows alone
+R33a  tree, one scan_clk tree     n/a        n/a      n/a      n/a       n/a    n/a     top 72 / 85 ps behind the partitions at SS / FF
+R33b  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     two branches; flat cfg_out hold -37.8 ps at SS
+R33c  tree, delay loop            n/a        n/a      n/a      n/a       n/a    n/a     loop fed both branches; insertion 962 ps at SS
+R33d  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     flat setup +9.4 ps, HB1xp67 on map_ready
+R33e  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     no ready BUFx12f; flat setup -3.5 ps
+R33f  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     two steps; flat read the harder budgets, -1.6 ps
+R33   ECO on final, whole s-off   +26.7      0        +16.1    0         0      40,545  BUFx2 ready delay; OPEN on tool rows alone
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a

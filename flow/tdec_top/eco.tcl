@@ -73,7 +73,7 @@ puts "eco: $buffered port buffers put back"
 # pin for it. Shift now times them too: flat timing at FF asks about 4 ps
 # more than the BUFx12f gave, and the top's view at SS, which counts from
 # the top's own scan_clk mean 25 ps before the block's, about 30 ps more.
-# The hold repair met that with an HB1xp67 in front of the BUFx12f (R33c),
+# The hold repair met that with an HB1xp67 in front of the BUFx12f (R33f),
 # 52 ps at SS, and left flat setup at SS at +5.1 ps on map4_ready. Each
 # ready input therefore gets one BUFx2 at its partition pin instead, about
 # 27 ps more than a BUFx12f at SS, and the repair leaves these nets alone.
