@@ -508,11 +508,11 @@ abutted lane pins          sign-off cannot see the partition's port buffer      
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-views against flat timing  the top reads map_ready hold up to 12.6 ps and lane  R33, P5e
-                           hold 8.2 ps kinder than flat timing in func, and the
-                           port classes up to 28.5 ps kinder in shift, where it
-                           counts from its own registers (section 9); flat
-                           timing is their figure
+views against flat timing  the top reads map_ready hold up to 12.6 ps and       R33, P5e
+                           lane hold 8.2 ps kinder than flat timing in func,
+                           and the port classes up to 28.5 ps kinder in
+                           shift, where it counts from its own registers
+                           (section 9); flat timing is their figure
 thin margins               partition hold +6.1 ps and top hold +5.5 ps (shift,    P5e, R33
                            FF); scan_clk skew into the top 67.6 ps against
                            70 ps at FF
