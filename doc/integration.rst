@@ -508,7 +508,7 @@ abutted lane pins          sign-off cannot see the partition's port buffer      
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-views against flat timing  the top reads map_ready hold up to 12.6 ps and       R33, P5e
+views against flat timing  the top reads map_ready hold up to 12.6 ps and         R33, P5e
                            lane hold 8.2 ps kinder than flat timing in func,
                            and the port classes up to 28.5 ps kinder in
                            shift, where it counts from its own registers
