@@ -6,10 +6,128 @@
 Releases
 ========
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Run
+-------
+
+Release 1.3 is commit 036c264. The release run was one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with ``build/``
+linked to an empty cache folder and the layout thread count pinned at 8. It
+built P5, took P5e from it with the patches applied to copies of the
+sources, wrote P5e's views with the arcs of both modes, and laid out the top
+R33 from the patched RTL on those views. The DEF checksums of P5, P5e and
+R33 and P5e's slow view equal those of the stage-by-stage runs. It then ran
+the sign-off command under the release bars on P5e and on R33, the project's
+own checks and the hand-off. It took 58 minutes, from 12:05 to 13:03 UTC on
+2026-12-23, with CI running beside it for 18 of them.
+
+1.2 tdec_port_eco
+-----------------
+
+The ECO partition's verdict lines, with notes and figures left out::
+
+    signoff 1.6d: tdec_port_eco (block, asap7); logs in /var/cache/chixoy/rel13/signoff/tdec_port_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  coverage     3 of 3 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  bench        17 of 17 items passed, 92 s
+    PASS  crossings    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  parasitics   3 of 3 items passed, 115 s
+    PASS  electrical   13 of 13 items passed, 116 s
+    PASS  corners      11 of 11 items passed, 121 s
+    PASS  slack        39 of 39 items passed, 121 s
+    PASS  frozen       5 of 5 items passed, 135 s
+    PASS  equiv        5 of 5 items passed, 172 s
+    PASS  lvs          7 of 7 items passed, 202 s
+    PASS  routing      6 of 6 items passed, 238 s
+    PASS  mutants      2 of 2 items passed, 332 s
+    PASS  drc          3 of 3 items passed, 345 s
+    PASS  rtl          5 of 5 items passed, 402 s
+    PASS  exceptions   3 of 3 items passed, 624 s
+    PASS  clocks       16 of 16 items passed, 625 s
+    PASS  constrained  19 of 19 items passed, 625 s
+    PASS  sdc          22 of 22 items passed, 626 s
+    PASS  power        5 of 5 items passed, 709 s
+    PASS  ir           2 of 2 items passed, 794 s
+    PASS  gatesim      24 of 24 items passed, 1013 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tdec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+1.3 tdec_top
+------------
+
+The top's verdict lines, with notes and figures left out::
+
+    signoff 1.6d: tdec_top (block, asap7); logs in /var/cache/chixoy/rel13/signoff/tdec_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 26 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    6 of 6 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  bench        31 of 31 items passed, 85 s
+    PASS  placement    4 of 4 items passed, 99 s
+    PASS  design       14 of 14 items passed, 103 s
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  rtl          6 of 6 items passed, 130 s
+    FAIL  parasitics   0 of 3 items passed, 137 s
+    FAIL  electrical   12 of 13 items passed, 141 s
+    PASS  corners      11 of 11 items passed, 141 s
+    PASS  slack        45 of 45 items passed, 142 s
+    PASS  grid         7 of 7 items passed, 169 s
+    PASS  gatesim      24 of 24 items passed, 289 s
+    PASS  macros       15 of 15 items passed, 383 s
+    PASS  power        19 of 19 items passed, 385 s
+    PASS  routing      6 of 6 items passed, 397 s
+    PASS  ir           2 of 2 items passed, 536 s
+    PASS  mutants      2 of 2 items passed, 682 s
+    PASS  lvs          7 of 7 items passed, 685 s
+    PASS  drc          3 of 3 items passed, 1436 s
+    PASS  exceptions   3 of 3 items passed, 1820 s
+    PASS  clocks       10 of 10 items passed, 1820 s
+    PASS  constrained  19 of 19 items passed, 1830 s
+    PASS  sdc          36 of 36 items passed, 1832 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL tdec_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails only its two 'tool:' rows on the abutted lane pins
+(``signoff/pending``), which the release bars do not let stand. Its whole
+run with ``--record`` on the same layout read SIGNOFF OPEN on them alone,
+27 passed.
+
+1.4 Checks and hand-off
+-----------------------
+
+Every project check passed but the comparison of the partition's views with
+flat timing, whose 15 rows are the classes listed in ``signoff/pending``:
+the floorplan check of both levels, 16 lanes at SS and FF, flat timing in
+func (setup +21.0 ps at SS, hold +36.3 / +11.1 ps) and in shift (hold
++36.3 / +6.1 ps, ``scan_clk`` insertion 677.6 / 429.8 ps), the scan enable
+run, SLVT 0% at both levels, all 16 chains shifted, reset and the lane
+buffers. The hand-off was written and read back in both modes at both
+levels, with the partition pins timed in each.
+
+2 Release 1.2
+=============
+
+2.1 Run
 -------
 
 Release 1.2 is commit ff5d986. The release run was one ``make signoff
@@ -39,7 +157,7 @@ touched after its GDS still fails the check. Commit ff5d986 adds a retry of
 the top's frozen table to its pending row (below). No layout, flow or
 sign-off configuration changed between the two runs.
 
-1.2 tdec_port_eco
+2.2 tdec_port_eco
 -----------------
 
 The ECO partition's verdict lines, with notes and the figures line left
@@ -86,7 +204,7 @@ The ECO partition is signed off under the release bars, with its frozen
 table (cells added, removed, resized and moved 0, against P5) and the
 record of P5e's whole run.
 
-1.3 tdec_top_eco
+2.3 tdec_top_eco
 ----------------
 
 The top's verdict lines on P5e's views, with notes and the figures line
@@ -152,7 +270,7 @@ layout, which read SIGNOFF OPEN with 26 passed and these items open. The
 figures line gives setup +27.9 ps (func, SS), hold +11.9 ps (shift, FF),
 drop 1.79% and 429.43 mW.
 
-1.4 Project checks and hand-off
+2.4 Project checks and hand-off
 -------------------------------
 
 The project's checks and the hand-off ended as follows, with the chain,
@@ -228,10 +346,10 @@ back in both modes.
 ``make signoff`` ended with a non-zero status, from the top's sign-off
 under the release bars and the view comparison.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.1 is commit da9f613. The release run was one ``make signoff
@@ -243,7 +361,7 @@ runs), ran the sign-off command under the release bars at each level, then
 the project's own checks and the hand-off. It took 80 minutes, from 16:56
 to 18:15 UTC on 2026-12-22.
 
-2.2 tdec_port
+3.2 tdec_port
 -------------
 
 The partition's verdict lines, with the figures line shortened and notes
@@ -287,7 +405,7 @@ left out::
     figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
     SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-2.3 tdec_top
+3.3 tdec_top
 ------------
 
 The top's verdict lines, with the figures line shortened, notes left out
@@ -340,7 +458,7 @@ partitions, which the release bars do not let stand. Every other check
 passes, and the record agrees with R31's whole run, which read SIGNOFF OPEN
 with 27 checks passed and those two open.
 
-2.4 Project checks and hand-off
+3.4 Project checks and hand-off
 -------------------------------
 
 The project's checks and the hand-off ended as follows (chain lines left
@@ -402,10 +520,10 @@ out)::
 ``make signoff`` ended with a non-zero status, from the top's sign-off under
 the release bars alone.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.0 is commit ba1fb98. The release run was one ``make signoff
@@ -416,7 +534,7 @@ DEF and netlist checksums equal those of the stage-by-stage runs), ran the
 sign-off command under the release bars at each level, then the project's own
 checks and the hand-off.
 
-3.2 tdec_port
+4.2 tdec_port
 -------------
 
 The partition's verdict lines, with the figures line shortened::
@@ -459,7 +577,7 @@ The partition's verdict lines, with the figures line shortened::
     figures: bench_blocks_per_cycle=16 synth_cells=33036 die_area_um2=13277 cell_area_um2=6949.5 power_mw=31.418 setup_slack_ns=0.037303 hold_slack_ns=0.005216
     SIGNOFF PASS tdec_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-3.3 tdec_top
+4.3 tdec_top
 ------------
 
 The top's verdict lines, with the figures line shortened::
@@ -511,7 +629,7 @@ partitions, which the release bars do not let stand. Every other check
 passes, and the record agrees with R27's whole run, which read SIGNOFF OPEN
 with 27 checks passed and those two open.
 
-3.4 Project checks and hand-off
+4.4 Project checks and hand-off
 -------------------------------
 
 The project's checks and the hand-off ended as follows (chain lines left

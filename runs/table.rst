@@ -79,8 +79,9 @@ R33   ECO on final, whole s-off   +26.7      0        +16.1    0         0      
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout, rebuilt P4 and R27 bit for bit at commit ba1fb98 (release
 1.0), P4 and R31 at commit da9f613 (release 1.1), and P5, P5e and R32 at
-commit ff5d986 (release 1.2, which signs off P5e and R32 on P5e's views);
-their verdicts are in the release record (Releases, sections 1 to 3).
+commit ff5d986 (release 1.2, which signs off P5e and R32 on P5e's views),
+and P5, P5e and R33 at commit 036c264 (release 1.3); their verdicts are in
+the release record (Releases, sections 1 to 4).
 
 The release runs are listed in the following table, with the partition's
 and the top's verdicts under the release bars.
@@ -94,6 +95,9 @@ V12a   98f0cb3   P5e, R32    PASS 29; FAIL 27 passed      stopped at the hand-of
                                                           database); not a release
 V12    ff5d986   P5e, R32    PASS 29; FAIL 27 passed      release 1.2; the top fails only its tool rows; checks
                                                           pass but the view comparison; hand-off reads back
+V13    036c264   P5e, R33    PASS 29; FAIL 28 passed      release 1.3; the top fails only its two tool rows;
+                                                          checks pass but the view comparison; hand-off reads
+                                                          back with partition pins timed in both modes
 =====  ========  ==========  ===========================  ==========================================================
 
 The records of the runs that decided something are in this folder, and the
