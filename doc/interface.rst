@@ -140,8 +140,9 @@ After the release, the lane side writes its FIFO again from the block that it
 captures at the tenth rising edge of ``lane_fclk[k]`` that samples
 ``lane_rst_n[k]`` high. The core side reads the FIFO again after the tenth
 core_clk edge that samples it high. Blocks before these points are ignored and
-not counted. Pairing resumes when both heads carry ``cws`` (section 7.2), and
-every channel of the port relocks (section 7.3).
+not counted. Pairing resumes at the first or the second codeword that starts at
+or after that tenth edge (section 7.2), and every channel of the port relocks
+(section 7.3).
 
 3 Top ports
 ===========
@@ -328,9 +329,9 @@ The outcome for a locked channel is listed in the following table.
 Case in lock               Outcome
 =========================  ======================================================
 count = 0, pattern         run = 0, block removed
-count = 0, no pattern      run = run + 1, block removed. If the new run reaches
-                           lock_bad, locked = 0, run = 0 and one lock loss is
-                           counted
+count = 0, no pattern      run = run + 1, block removed. If the new run is at
+                           least lock_bad, locked = 0, run = 0 and one lock loss
+                           is counted
 count = 1 to G-1           block removed
 count >= G                 block processed as data
 =========================  ======================================================
@@ -362,7 +363,8 @@ in order, payload bit 0 first. The port rebuilds the scrambled payload stream
 descrambles ``P``. The low nibble of the first control block's type byte is
 descrambled first, its full type is looked up, and the high nibble is
 scrambled again with the bits of ``P`` before it, as in IEEE 802.3, Clause
-91.5.3.5. When the descrambled nibble is 0, the rebuilt high nibble is 0. When
+91.5.3.5. When the descrambled nibble is 0, the looked-up high nibble is 0, and
+it is scrambled again like any other. When
 all four flags are 1, the layout for ``k`` = 3 is used. The state update is the
 last 58 bits of ``P``.
 
@@ -446,9 +448,10 @@ only, so pairs already taken leave the pipeline as usual.
 ----------
 
 The first pair after a resync or a core reset is flagged. At that pair the port
-marks all 16 of its channels for relock. The first block of each channel after
-that replaces the stored context with the initial context, so the channel
-searches for its markers again and its first data block leaves as error blocks.
+marks all 16 of its channels for relock. The first block of each channel from
+that pair on, the flagged pair's own included, replaces the stored context with
+the initial context, so the channel searches for its markers again and its
+first data block leaves as error blocks.
 
 7.4 Drops
 ---------
@@ -472,9 +475,9 @@ Responses still in flight wait in the port (section 10.2). At the edge at
 which ``ready`` is high again, the beat transfers and the second entry moves up,
 and the pipeline advances at the edge after. Most of the FIFO depth covers the crossing latency, so while both lanes
 deliver a block in every cycle at most one entry is spare, and for some phase
-relations of the lane clocks none. A pause of one cycle can therefore drop
-blocks at full rate, and a pause of two cycles always does. A spare entry is
-regained only in a lane cycle without a block.
+relations of the lane clocks none. A pause of one cycle or more can therefore
+drop blocks at full rate. A spare entry is regained only in a lane cycle without
+a block.
 
 In 400GBASE-R traffic at 74% load (codewords of 10 lane cycles separated by gaps
 of 3 or 4 cycles), a simulation of the lane front end over the positions of the
@@ -572,7 +575,8 @@ it ends the request stalls the stream.
 9.2 Side effects
 ----------------
 
-A request with status 2 has no side effect. A WRITE whose last word comes early
+A request whose address range fails has no side effect, whatever status it
+answers, and neither has a malformed READ or CLEAR. A WRITE whose last word comes early
 or late keeps the words that arrived (the first N at most) and answers status
 1, because the decoder writes each word as it arrives.
 

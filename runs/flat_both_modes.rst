@@ -64,15 +64,16 @@ No flat figure outside the lanes moved, since every worst end lies elsewhere.
 ================
 
 Flat timing of R33 on P5e is listed in the following table beside release
-1.2's, with the targets of this release.
+1.2's, with the specification's limits and, in brackets, the release's own
+aims.
 
-===================================  ==========  ==========  ===========
-Figure                               R32         R33         Target
-===================================  ==========  ==========  ===========
-func setup, SS                       +21.0 ps    +21.0 ps    +10 ps
-func hold, SS / FF                   +36.3 /     +36.3 /     +5 ps
+===================================  ==========  ==========  =====================
+Figure                               R32         R33         Limit (aim)
+===================================  ==========  ==========  =====================
+func setup, SS                       +21.0 ps    +21.0 ps    0 ps (+10 ps)
+func hold, SS / FF                   +36.3 /     +36.3 /     0 ps (+5 ps)
                                      +11.1 ps    +11.1 ps
-core_clk insertion, SS               505.3 ps    497.9 ps    570 ps
+core_clk insertion, SS               505.3 ps    497.9 ps    595 ps (570 ps)
 core_clk skew, SS / FF               80.2 /      70.2 /      100 ps
                                      56.5 ps     52.9 ps
 shift setup, SS / FF                 +3.24 /     +3.32 /     0 ps
@@ -89,7 +90,7 @@ lockup latch D hold, SS / FF         +133.1 /    +133.1 /    0 ps
                                      +56.4 ps    +56.4 ps
 scan_clk insertion, SS / FF          1038.0 /    677.6 /     800 / 450 ps
                                      580.1 ps    429.8 ps
-===================================  ==========  ==========  ===========
+===================================  ==========  ==========  =====================
 
 The func figures with the lane wire joined read as release 1.2's without
 it, since the worst func ends are not lane inputs. The lane inputs' own
