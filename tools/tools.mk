@@ -15,11 +15,6 @@ LAYOUT_THREADS := 8
 # The thread count is pinned inside the script.
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/logs/synth.log 2>&1
 
-# $(call synthesize_cone,NETLIST,KINDS,REPORTS,SDC,SEED,SOURCES) maps an
-# ECO cone onto the spare cells listed as kind and count in KINDS, against
-# the port timing of SDC, and fails where the cone does not fit them
-synthesize_cone = gatesyn tools/eco_cone.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(3)/cone_seed$(5).log 2>&1
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
