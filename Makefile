@@ -633,8 +633,11 @@ ci:
 ci-model:
 	cd model && python3 -m unittest
 
-lane-bench:
-	tests/lane_front/run.sh
+# The lane front end bench on the patched RTL. On rtl/ as frozen
+# (tests/lane_front/run.sh alone), the crossing code check fails in the
+# pause, skip and reset sweeps.
+lane-bench: eco-sources
+	tests/lane_front/run.sh $(ECO_SRC)
 
 # The bench runs on the top, so the partition is held to its design file
 ci-function: eco-sources
