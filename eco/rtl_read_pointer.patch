@@ -28,7 +28,7 @@
 +  // that overflowed at full rate would stay one entry short of an unbroken
 +  // stream's margin. After an overflow the lane side therefore takes the FIFO
 +  // as full until it sees two entries free.
-+  assign full              = used_lane >= 4'(DEPTH) || (refill && used_lane > 4'(DEPTH - 2));
++  assign full              = used_lane >= 4'(DEPTH) - 4'(refill);
    assign write_take        = lane_ready & write_valid & ~full;
    assign write_drop        = lane_ready & write_valid & full;
  
