@@ -13,6 +13,10 @@ ECO_SRC  := $(BUILD)/eco/src
 PACKAGE  := rtl/tdec_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 
+# The RTL is frozen, and its fixes are patches in eco/ (see ECO sources
+# below). Both levels are built from the patched copy.
+ECO_RTL  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
 PORT_SDC ?= constraints/tdec_port_func.sdc
 PORT_SHIFT_SDC ?= constraints/tdec_port_shift.sdc
 TOP_SDC  ?= constraints/tdec_top_func.sdc
@@ -112,11 +116,11 @@ port-image:     $(PORT)/place.png $(PORT)/final.png
 
 PORT_ENV := BUILD_DIR=$(PORT) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) NETLIST=$(PORT)/synth.v
 
-$(PORT)/synth.stamp: $(RTL) tools/synth.tcl $(PORT_SDC) flow/tdec_port/eco_nets.tcl FORCE
+$(PORT)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(PORT_SDC) flow/tdec_port/eco_nets.tcl FORCE
 	$(stamp)
 
 $(PORT)/synth.v: $(PORT)/synth.stamp
-	$(call synthesize,tdec_port,$(PORT),$(PORT_SDC),$(RTL))
+	$(call synthesize,tdec_port,$(PORT),$(PORT_SDC),$(ECO_RTL))
 
 $(PORT)/floorplan.stamp: $(PORT)/synth.v $(COMMON) flow/tdec_port/floorplan.tcl $(PORT_SDC) FORCE
 	$(stamp)
@@ -201,138 +205,6 @@ port-signoff: $(PORT)/final.def $(PORT)/final.gds port-views
 	signoff run signoff/tdec_port.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
-# Partition ECO
-# ----------------------------------------------------------------------------
-
-# R3-4 as a metal-only ECO of the final partition. The patched RTL is
-# synthesized as the reference netlist, the new wrap predicate is mapped
-# onto the kinds of spare cells that the partition carries, against the
-# arrival times of its inputs in the start layout, and eco.tcl wires those
-# spares into the routed database. Like top-eco, make it with
-# -o on the final partition files, or their stamps may start the earlier
-# stages again.
-PORT_ECO       ?= $(BUILD)/tdec_port_eco
-PORT_ECO_START ?= $(PORT)
-ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_CONE       := $(ECO_SRC)/rtl/tdec_pkg.sv eco/tdec_marker_wrap.sv
-
-.PHONY: port-eco-synth port-eco-cone port-eco port-eco-gds port-eco-views port-eco-image port-eco-signoff \
-        port-eco-spares-image
-
-port-eco-synth: $(PORT_ECO)/synth.v
-port-eco-cone:  $(PORT_ECO)/cone.v
-port-eco:       $(PORT_ECO)/eco.odb $(PORT_ECO)/reports/start_paths.txt
-port-eco-gds:   $(PORT_ECO)/eco.gds
-port-eco-views: $(PORT_ECO)/tdec_port.lef $(foreach corner,slow typical fast,$(PORT_ECO)/tdec_port_$(corner).lib \
-                    $(PORT_ECO)/tdec_port_$(corner)_clocks.txt)
-port-eco-image: $(PORT_ECO)/eco.png
-
-PORT_ECO_ENV := BUILD_DIR=$(PORT_ECO) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC)
-
-$(ECO_RTL): $(ECO_SRC)/patched.stamp ;
-
-$(PORT_ECO)/synth.stamp: $(ECO_RTL) tools/synth.tcl $(PORT_SDC) FORCE
-	$(stamp)
-
-$(PORT_ECO)/synth.v: $(PORT_ECO)/synth.stamp
-	$(call synthesize,tdec_port,$(PORT_ECO),$(PORT_SDC),$(ECO_RTL))
-
-# Kinds of the gates of the lock's spare group in the start layout. Its
-# ties and flops are left out, since the cone is a single predicate.
-PORT_ECO_GROUP ?= spare_lock_
-
-$(PORT_ECO)/spare_kinds.txt: $(PORT_ECO_START)/final.def FORCE
-	@mkdir -p $(@D)/reports $(@D)/logs
-	@awk -v group=$(PORT_ECO_GROUP) '/^COMPONENTS/,/^END COMPONENTS/ { \
-	    if ($$1 == "-" && index($$2, group) == 1 && $$3 !~ /^(TIE|DFF|SDF)/) print $$3 }' $< \
-	    | sort | uniq -c | awk '{ print $$2, $$1 }' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-# The start layout's access nets, the paths through them and the cone's
-# constraints from their arrival times
-$(PORT_ECO)/start.stamp: $(PORT_ECO_START)/final.def flow/tdec_port/eco_check.tcl $(COMMON) \
-                         $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
-	$(stamp)
-
-$(PORT_ECO)/cone.sdc $(PORT_ECO)/reports/eco_access.txt $(PORT_ECO)/reports/start_paths.txt &: $(PORT_ECO)/start.stamp
-	STAGE=start DEF=$(PORT_ECO_START)/final.def ACCESS=$(PORT_ECO)/reports/eco_access.txt \
-	CONE_SDC=$(PORT_ECO)/cone.sdc $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/start_check.log)
-
-# Seeds are drawn in turn until the cone fits the group
-PORT_ECO_CONE_SEEDS ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
-
-$(PORT_ECO)/cone.stamp: $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/cone.sdc $(ECO_CONE) tools/eco_cone.tcl FORCE
-	@mkdir -p $(@D)/logs
-	@echo "seeds $(PORT_ECO_CONE_SEEDS)" > $@.new
-	@sha256sum $(filter-out FORCE,$^) >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(PORT_ECO)/cone.v: $(PORT_ECO)/cone.stamp
-	@rm -f $@
-	@for seed in $(PORT_ECO_CONE_SEEDS); do \
-	    if $(call synthesize_cone,$@,$(PORT_ECO)/spare_kinds.txt,$(PORT_ECO)/reports,$(PORT_ECO)/cone.sdc,$$seed,$(ECO_CONE)); \
-	    then echo "cone: seed $$seed fits the spares"; break; fi; \
-	    grep -h 'does not fit' $(PORT_ECO)/reports/cone_seed$$seed.log; \
-	done; test -s $@
-
-$(PORT_ECO)/eco.stamp: $(PORT_ECO_START)/final.odb $(PORT_ECO_START)/final.def $(PORT_ECO)/cone.v \
-                       $(PORT_ECO)/spare_kinds.txt $(PORT_ECO)/reports/eco_access.txt $(COMMON) \
-                       flow/tdec_port/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) FORCE
-	$(stamp)
-
-$(PORT_ECO)/eco.def $(PORT_ECO)/eco_patch.def &: $(PORT_ECO)/eco.stamp
-	START_DIR=$(PORT_ECO_START) CONE=$(PORT_ECO)/cone.v KINDS=$(PORT_ECO)/spare_kinds.txt \
-	ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/eco.tcl,$(PORT_ECO)/logs/eco.log)
-
-# The ECO's database and netlist, its checks and the paths through the
-# patch
-$(PORT_ECO)/eco.odb $(PORT_ECO)/eco.v &: $(PORT_ECO)/eco.def flow/tdec_port/eco_check.tcl
-	STAGE=eco DEF=$(PORT_ECO)/eco.def ACCESS=$(PORT_ECO)/reports/eco_access.txt $(PORT_ECO_ENV) \
-	$(call layout,flow/tdec_port/eco_check.tcl,$(PORT_ECO)/logs/eco_check.log)
-
-$(PORT_ECO)/eco.gds: $(PORT_ECO)/eco.def
-	$(call stream,tdec_port,$(PORT_ECO)/eco.def,$@,$(PORT_ECO)/logs/gds.log)
-
-# Sign-off's own extraction of the ECO partition, which its views are
-# timed on, as for the base partition
-PORT_ECO_EXTRACTION := $(PORT_ECO)/extraction
-PORT_ECO_EXTRACTED  := $(foreach corner,SS TT FF,$(PORT_ECO_EXTRACTION)/parasitics/$(corner).spef)
-
-$(PORT_ECO)/extraction.stamp: $(PORT_ECO)/eco.def signoff/tdec_port_eco.toml FORCE
-	$(stamp)
-
-$(PORT_ECO_EXTRACTED) &: $(PORT_ECO)/extraction.stamp
-	signoff run signoff/tdec_port_eco.toml --only parasitics --out $(PORT_ECO_EXTRACTION) -j $(SIGNOFF_CORES) \
-	    > $(PORT_ECO)/logs/extraction.log 2>&1
-	@for spef in $(PORT_ECO_EXTRACTED); do test -s $$spef || { echo "FAIL  extraction missing: $$spef"; exit 1; }; done
-
-$(PORT_ECO)/views.stamp: $(PORT_ECO)/eco.odb $(PORT_ECO_EXTRACTED) $(COMMON) flow/tdec_port/views.tcl $(PORT_SDC) \
-                         $(PORT_SHIFT_SDC) FORCE
-	$(stamp)
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_views,$(PORT_ECO),$(PORT_ECO)/eco.odb,$(PORT_ECO_EXTRACTION),\
-    $(PORT_ECO_ENV),$(corner))))
-
-# The patch alone: the cells around the spares, with the changed nets only
-$(PORT_ECO)/eco.png: $(PORT_ECO)/eco_patch.def flow/image.tcl
-	DEF=$(PORT_ECO)/eco_patch.def IMAGE=$@ IMAGE_RESOLUTION=0.01 IMAGE_AREA="$$(cat $(PORT_ECO)/reports/eco_area.txt)" \
-	$(call picture,flow/image.tcl,$(PORT_ECO)/logs/eco_image.log)
-
-# The whole partition with its spare groups outlined and the spares that
-# the ECO took filled in red
-port-eco-spares-image: $(PORT_ECO)/spares.png
-
-$(PORT_ECO)/spares.png: $(PORT_ECO)/eco.def $(PORT_ECO)/eco.stamp scripts/spares_picture.py
-	python3 scripts/spares_picture.py --def $(PORT_ECO)/eco.def --lef $(GDS_LEFS) \
-	    --used $(PORT_ECO)/reports/eco_spares.txt --image $@ > $(PORT_ECO)/logs/spares_image.log 2>&1
-
-# The whole sign-off of the ECO partition
-port-eco-signoff: $(PORT_ECO)/synth.v $(PORT_ECO)/eco.def $(PORT_ECO)/eco.gds port-eco-views
-	signoff run signoff/tdec_port_eco.toml $(SIGNOFF_FLAGS)
-
-# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
@@ -347,9 +219,9 @@ top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 top-image:     $(TOP)/place.png $(TOP)/final.png
 
-# The top is built from the patched RTL on the ECO partition, which is the
-# partition that it places
-TOP_PORT := $(PORT_ECO)
+# The top is built from the patched RTL on the views of the partition that
+# it places
+TOP_PORT := $(PORT)
 TOP_ENV  := BUILD_DIR=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) NETLIST=$(TOP)/synth.v \
             BOX_LEF=$(TOP_PORT)/tdec_port.lef BOX_LIBERTY=$(TOP_PORT)/tdec_port_slow.lib \
             BOX_LIBERTY_SLOW=$(TOP_PORT)/tdec_port_slow.lib BOX_LIBERTY_FAST=$(TOP_PORT)/tdec_port_fast.lib
@@ -412,8 +284,8 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
 
 # The partitions' layout is merged in. The register files have none, so
 # their cells stay empty.
-$(TOP)/final.gds: $(TOP)/final.def $(TOP_PORT)/eco.gds
-	$(call stream_blocks,tdec_top,$(TOP)/final.def,$@,$(TOP)/logs/gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/eco.gds)
+$(TOP)/final.gds: $(TOP)/final.def $(TOP_PORT)/final.gds
+	$(call stream_blocks,tdec_top,$(TOP)/final.def,$@,$(TOP)/logs/gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/final.gds)
 
 $(TOP)/final.png: $(TOP)/final.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/final.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
@@ -430,8 +302,8 @@ $(TOP)/eco.stamp: $(TOP)/final.odb $(TOP_VIEWS) $(TOP_COMMON) flow/tdec_top/eco.
 $(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v &: $(TOP)/eco.stamp
 	$(TOP_ENV) $(call layout,flow/tdec_top/eco.tcl,$(TOP)/logs/eco.log)
 
-$(TOP)/eco.gds: $(TOP)/eco.def $(TOP_PORT)/eco.gds
-	$(call stream_blocks,tdec_top,$(TOP)/eco.def,$@,$(TOP)/logs/eco_gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/eco.gds)
+$(TOP)/eco.gds: $(TOP)/eco.def $(TOP_PORT)/final.gds
+	$(call stream_blocks,tdec_top,$(TOP)/eco.def,$@,$(TOP)/logs/eco_gds.log,$(TOP_PORT)/tdec_port.lef,$(TOP_PORT)/final.gds)
 
 $(TOP)/eco.png: $(TOP)/eco.def $(TOP_PORT)/tdec_port.lef flow/image.tcl
 	DEF=$(TOP)/eco.def BOX_LEF=$(TOP_PORT)/tdec_port.lef IMAGE=$@ IMAGE_RESOLUTION=0.25 \
@@ -448,16 +320,17 @@ $(TOP)/scan_tree.png: $(TOP)/eco.def $(TOP_PORT)/tdec_port.lef scripts/scan_tree
 
 # The whole sign-off of the top, on the ECO layout, which needs the
 # partition's own to pass
-top-signoff: $(TOP)/synth.v $(TOP)/eco.def $(TOP)/eco.gds port-eco-views
+top-signoff: $(TOP)/synth.v $(TOP)/eco.def $(TOP)/eco.gds port-views
 	signoff run signoff/tdec_top.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # ECO sources
 # ----------------------------------------------------------------------------
 
-# The functional change after release 1.1 lives in eco/ as patches, which are
-# applied to copies of rtl/, model/, tb/ and tests/, so that the base layouts
-# still build from the sources as released.
+# The RTL, model, testbench and tests stay as frozen, and every functional
+# change since release 1.1 lives in eco/ as a patch. The patches are applied
+# to copies of rtl/, model/, tb/ and tests/, and both levels are built from
+# those copies.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*.sv tests/*.sv \
                           tests/lane_front/* tests/cases/*)
@@ -465,6 +338,8 @@ ECO_INPUTS  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/*.sh tb/models/*
 .PHONY: eco-sources
 
 eco-sources: $(ECO_SRC)/patched.stamp
+
+$(ECO_RTL): $(ECO_SRC)/patched.stamp ;
 
 $(ECO_SRC)/inputs.stamp: $(ECO_PATCHES) $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -488,16 +363,12 @@ $(ECO_SRC)/patched.stamp: $(ECO_SRC)/inputs.stamp
 # figure to the committed record.
 SIGNOFF_FLAGS ?=
 
-# The partition signed off is the ECO partition, which the top places, and
-# the checks and hand-off read it
-ECO_LEVELS := PORT_SIGNED=$(BUILD)/signoff/tdec_port_eco PORT_VIEWS=$(PORT_ECO) PORT_FINAL=$(PORT_ECO)/eco.odb
-
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory port-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory port-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks $(ECO_LEVELS) || status=1; \
-	$(MAKE) --no-print-directory handoff $(ECO_LEVELS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, from the final
@@ -633,9 +504,9 @@ ci:
 ci-model:
 	cd model && python3 -m unittest
 
-# The lane front end bench on the patched RTL. On rtl/ as frozen
-# (tests/lane_front/run.sh alone), the crossing code check fails in the
-# pause, skip and reset sweeps.
+# The lane front end bench on the patched RTL, which both levels are built
+# from. On rtl/ as frozen (tests/lane_front/run.sh alone), the crossing code
+# check fails in the pause, skip and reset sweeps.
 lane-bench: eco-sources
 	tests/lane_front/run.sh $(ECO_SRC)
 
@@ -646,12 +517,12 @@ ci-function: eco-sources
 	signoff run signoff/tdec_port.toml --only $(CI_PORT_CHECKS) --out $(CI)/port_function -j $(SIGNOFF_CORES)
 	test -s $(CI)/port_function/report.json
 
-# The ECO's sources: the patched model's own tests, and the patched bench on
-# the patched RTL, as the ECO partition's configuration runs them
+# The patched sources: the patched model's own tests, and the patched bench
+# on the patched RTL, as the partition's configuration runs them
 ci-eco: eco-sources
 	cd $(ECO_SRC)/model && python3 -m unittest
-	signoff run signoff/tdec_port_eco.toml --only design,bench --out $(CI)/port_eco_function -j $(SIGNOFF_CORES)
-	test -s $(CI)/port_eco_function/report.json
+	signoff run signoff/tdec_port.toml --only design,bench --out $(CI)/port_patched_function -j $(SIGNOFF_CORES)
+	test -s $(CI)/port_patched_function/report.json
 
 # The router's database opens in no other tool, so the last stage of the
 # CI flow is written out as DEF and Verilog for the checks below.
@@ -661,10 +532,10 @@ $(CI)/tdec_port/gplace.def $(CI)/tdec_port/gplace.v &: $(PORT)/gplace.odb flow/e
 	$(call layout,flow/export.tcl,$(CI)/tdec_port/export.log)
 
 port-equivalence: $(CI)/tdec_port/gplace.v
-	$(call equivalence,tdec_port,$(CI)/tdec_port/equivalence,$<,$(RTL),$(PORT_CLOCKS),$(PORT)/stages)
+	$(call equivalence,tdec_port,$(CI)/tdec_port/equivalence,$<,$(ECO_RTL),$(PORT_CLOCKS),$(PORT)/stages)
 
 # The top's configuration reads every corner's view of the partition
-ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-eco-views
+ci-early: $(CI)/tdec_port/gplace.def $(TOP)/synth.v port-views
 	signoff run signoff/tdec_port.toml --early $(CI)/tdec_port/gplace.def --out $(CI)/port_early -j $(SIGNOFF_CORES)
 	test -s $(CI)/port_early/report.json
 	signoff run signoff/tdec_top.toml --early $(TOP)/synth.v --out $(CI)/top_early -j $(SIGNOFF_CORES)
@@ -875,9 +746,9 @@ check-scan: $(CHECKS)/cells/models.f
 	@$(call simulate,$(SCAN_CHECK)/top.f,scan_shift_tb,$(SCAN_CHECK)/top.log,+define+SCAN_TOP +chains=$(SCAN_CHECK)/top_chains.txt); \
 	$(call verdict,$(SCAN_CHECK)/top.log,^chain )
 
-check-reset: $(RTL) tests/reset_x_tb.sv
+check-reset: $(ECO_RTL) tests/reset_x_tb.sv
 	@mkdir -p $(CHECKS)/reset
-	@echo $(RTL) $(wildcard tb/models/*.sv) tests/reset_x_tb.sv | tr ' ' '\n' > $(CHECKS)/reset/files.f
+	@echo $(ECO_RTL) $(wildcard tb/models/*.sv) tests/reset_x_tb.sv | tr ' ' '\n' > $(CHECKS)/reset/files.f
 	@$(call simulate,$(CHECKS)/reset/files.f,reset_x_tb,$(CHECKS)/reset/sim.log); \
 	$(call verdict,$(CHECKS)/reset/sim.log,unknown control output)
 
@@ -886,4 +757,4 @@ check-reset: $(RTL) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP) $(PORT_ECO)
+	rm -rf $(PORT) $(TOP)

@@ -1,22 +1,22 @@
 {
   "top": "tdec_port",
   "files": [
-    "rtl/tdec_pkg.sv",
-    "rtl/tdec_clock_gate.sv",
-    "rtl/tdec_clock_mux.sv",
-    "rtl/tdec_counter_deltas.sv",
-    "rtl/tdec_crossbar.sv",
-    "rtl/tdec_ctx_fetch.sv",
-    "rtl/tdec_descrambler.sv",
-    "rtl/tdec_lane_fifo.sv",
-    "rtl/tdec_lane_front.sv",
-    "rtl/tdec_marker_lock.sv",
-    "rtl/tdec_port.sv",
-    "rtl/tdec_port_pipe.sv",
-    "rtl/tdec_port_settings.sv",
-    "rtl/tdec_reset_sync.sv",
-    "rtl/tdec_skid.sv",
-    "rtl/tdec_sync.sv"
+    "build/eco/src/rtl/tdec_pkg.sv",
+    "build/eco/src/rtl/tdec_clock_gate.sv",
+    "build/eco/src/rtl/tdec_clock_mux.sv",
+    "build/eco/src/rtl/tdec_counter_deltas.sv",
+    "build/eco/src/rtl/tdec_crossbar.sv",
+    "build/eco/src/rtl/tdec_ctx_fetch.sv",
+    "build/eco/src/rtl/tdec_descrambler.sv",
+    "build/eco/src/rtl/tdec_lane_fifo.sv",
+    "build/eco/src/rtl/tdec_lane_front.sv",
+    "build/eco/src/rtl/tdec_marker_lock.sv",
+    "build/eco/src/rtl/tdec_port.sv",
+    "build/eco/src/rtl/tdec_port_pipe.sv",
+    "build/eco/src/rtl/tdec_port_settings.sv",
+    "build/eco/src/rtl/tdec_reset_sync.sv",
+    "build/eco/src/rtl/tdec_skid.sv",
+    "build/eco/src/rtl/tdec_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,23 +51,23 @@
   "bench": {
     "top": "tdec_tb",
     "files": [
-      "rtl/tdec_cfg_decoder.sv",
-      "rtl/tdec_cfg_skid.sv",
-      "rtl/tdec_cnt_ram.sv",
-      "rtl/tdec_cnt_sweep.sv",
-      "rtl/tdec_ctx_ram.sv",
-      "rtl/tdec_init_sweep.sv",
-      "rtl/tdec_settings.sv",
-      "rtl/tdec_spine_port.sv",
-      "rtl/tdec_status.sv",
-      "rtl/tdec_top.sv",
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/models/fakeregfile_32x46.sv",
-      "tb/models/AO22x2_ASAP7_75t_R.sv",
-      "tb/models/ICGx2_ASAP7_75t_R.sv",
-      "tb/models/INVx2_ASAP7_75t_R.sv",
-      "tb/tdec_tb_pkg.sv",
-      "tb/tdec_tb.sv"
+      "build/eco/src/rtl/tdec_cfg_decoder.sv",
+      "build/eco/src/rtl/tdec_cfg_skid.sv",
+      "build/eco/src/rtl/tdec_cnt_ram.sv",
+      "build/eco/src/rtl/tdec_cnt_sweep.sv",
+      "build/eco/src/rtl/tdec_ctx_ram.sv",
+      "build/eco/src/rtl/tdec_init_sweep.sv",
+      "build/eco/src/rtl/tdec_settings.sv",
+      "build/eco/src/rtl/tdec_spine_port.sv",
+      "build/eco/src/rtl/tdec_status.sv",
+      "build/eco/src/rtl/tdec_top.sv",
+      "build/eco/src/tb/models/fakeregfile_128x64.sv",
+      "build/eco/src/tb/models/fakeregfile_32x46.sv",
+      "build/eco/src/tb/models/AO22x2_ASAP7_75t_R.sv",
+      "build/eco/src/tb/models/ICGx2_ASAP7_75t_R.sv",
+      "build/eco/src/tb/models/INVx2_ASAP7_75t_R.sv",
+      "build/eco/src/tb/tdec_tb_pkg.sv",
+      "build/eco/src/tb/tdec_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_port0",
@@ -83,14 +83,15 @@
       "+test=markers",
       "+test=config",
       "+test=counters",
-      "+test=settings_change"
+      "+test=settings_change",
+      "+test=marker_spacing"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/",
+  "model": "build/eco/src/model/",
   "macros": [],
   "platform": "asap7",
   "flow": {

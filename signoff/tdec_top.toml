@@ -48,12 +48,12 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The port partition after its ECO, hardened once and placed eight times
+# The port partition, hardened once and placed eight times
 [[macro]]
 name = "tdec_port"
-lef  = "build/tdec_port_eco/tdec_port.lef"
-gds  = "build/tdec_port_eco/eco.gds"
-lib  = { slow = "build/tdec_port_eco/tdec_port_slow.lib", typical = "build/tdec_port_eco/tdec_port_typical.lib", fast = "build/tdec_port_eco/tdec_port_fast.lib" }
+lef  = "build/tdec_port/tdec_port.lef"
+gds  = "build/tdec_port/final.gds"
+lib  = { slow = "build/tdec_port/tdec_port_slow.lib", typical = "build/tdec_port/tdec_port_typical.lib", fast = "build/tdec_port/tdec_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
