@@ -72,6 +72,20 @@ proc place_select_inverters {} {
     return $relocated
 }
 
+# Each lane port abuts its partition pin, so its net has no top wire, and
+# the partition times the lane window at that pin (Chixoy-TDEC integration
+# notes, section 3). A repair cell on such a net would need top wires
+# across the partition's edge: the ECO of R34's first layout padded lane A's
+# bit 4 of every port in shift at FF, where it met by 15.9 ps against the
+# 16 ps margin, and its buffers shorted the partitions' pins. The nets are
+# held from every repair; the flag is kept in the database.
+proc hold_lane_nets {} {
+    set ports [get_ports {lane*_data* lane*_valid lane*_cws lane*_uncorr lane*_chan*}]
+    set nets [get_nets -of_objects $ports]
+    set_dont_touch $nets
+    puts "lane nets held from repair: [llength $nets]"
+}
+
 proc repair_top_hold {margin} {
     unset_dont_use $::hold_cells
     missed_hold_repair $margin

@@ -10,6 +10,7 @@ lappend slow_libs $::env(BOX_LIBERTY_SLOW) {*}$macro_libs
 lappend fast_libs $::env(BOX_LIBERTY_FAST) {*}$macro_libs
 open_modes $build_dir/final.odb
 defer_partition_hold
+hold_lane_nets
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules

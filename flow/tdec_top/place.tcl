@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     insert_spares map$port [list g_spine*${port}*.u_spine.map_*] [spare_kinds $spare_map] $spare_clock
 }
 
+hold_lane_nets
 repair_design -case_ports
 detailed_placement
 
