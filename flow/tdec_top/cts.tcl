@@ -148,15 +148,20 @@ proc tree_parent {net stop} {
 # The net up from a leaf's input whose arrival lies nearest the advance
 # before the leaf's input, up to the top of the register tree
 proc early_tap {leaf advance stop} {
+    return [lindex [early_taps $leaf $advance $stop] 0]
+}
+
+# Every net up from a leaf's input to the top of the register tree, nearest
+# the advance first
+proc early_taps {leaf advance stop} {
     set net [[$leaf findITerm A] getNet]
     set target [expr {[tree_arrival $net] - $advance}]
-    set best $net
+    set candidates {}
     while {$net ne "NULL"} {
-        if {abs([tree_arrival $net] - $target) < abs([tree_arrival $best] - $target)} { set best $net }
-        if {[tree_arrival $net] <= $target} break
+        lappend candidates [list [expr {abs([tree_arrival $net] - $target)}] $net]
         set net [tree_parent $net $stop]
     }
-    return $best
+    return [lmap candidate [lsort -real -index 0 $candidates] { lindex $candidate 1 }]
 }
 
 proc nearest_leaf {leaves x y} {
@@ -193,13 +198,28 @@ estimate_parasitics -placement
 set leaves [tree_leaves $clock_net]
 set memories {}
 foreach iterm $memory_pins { dict lappend memories [[$iterm getInst] getName] $iterm }
+# Hung each on its nearest net, eight files of R34's second layout took the
+# same net, whose load put the spine registers below it about 35 ps after
+# the mean of the top's registers, and flat skew across both levels read
+# 103.5 ps at SS against the specification's 100 ps. A net therefore feeds at
+# most $memory_taps_per_net files, and the next nearest net takes the rest.
 set memory_index 0
+set tap_loads {}
 dict for {name pins} $memories {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set leaf [nearest_leaf $leaves $x $y]
-    set tap [early_tap $leaf $memory_clock_advance $clock_net]
+    set tap NULL
+    foreach candidate [early_taps $leaf $memory_clock_advance $clock_net] {
+        if {![dict exists $tap_loads [$candidate getName]] ||
+            [dict get $tap_loads [$candidate getName]] < $memory_taps_per_net} {
+            set tap $candidate
+            break
+        }
+    }
+    if {$tap eq "NULL"} { error "cts: no tap net with room for $name" }
+    dict incr tap_loads [$tap getName]
     hang_on_tap $block $leaf $tap $pins memory_[incr memory_index] $x $y
 }
 

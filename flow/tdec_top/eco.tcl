@@ -184,6 +184,41 @@ proc slew_violators {scene} {
     return $pins
 }
 
+# The routing and repair after this step can lengthen a held net: on R34 the
+# net into the root clock mux's select inverter came out of them at 337 ps
+# against 320 ps. The pins of the held trees are therefore sized down to
+# $held_slew_target ps here, below the limit.
+proc held_tree_pins {ports} {
+    set pins {}
+    set pending [lmap port $ports { get_nets -of_objects $port }]
+    set done {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set name [get_full_name $net]
+        if {$name in $done} continue
+        lappend done $name
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lappend pins $pin
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|INV)} $master]} {
+                set output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+                if {[llength $output]} { lappend pending [get_nets -of_objects $output] }
+            }
+        }
+    }
+    return $pins
+}
+
+proc held_over_target {ports target} {
+    set over {}
+    foreach pin [held_tree_pins $ports] {
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $target} { lappend over [get_full_name $pin] }
+    }
+    return $over
+}
+
 set held_ports [get_ports {scan_mode scan_en}]
 set held_values {func 0 shift 1}
 set held_sized 0
@@ -193,7 +228,8 @@ dict for {mode value} $held_values {
     unset_case_analysis $held_ports
     for {set round 0} {$round < 3} {incr round} {
         set sized {}
-        foreach pin [slew_violators ${mode}_slow] {
+        foreach pin [lsort -unique [concat [slew_violators ${mode}_slow] \
+                                         [held_over_target $held_ports $held_slew_target]]] {
             if {$pin in $seen} continue
             set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
             if {![llength $driver]} continue

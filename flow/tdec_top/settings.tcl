@@ -102,6 +102,10 @@ set scan_offset_window {8 22}
 set scan_delay_cell    BUFx24_ASAP7_75t_L
 set scan_delay_limit   40
 
+# Slew that the ECO sizes the trees of scan_mode and scan_en to, below the
+# kit's 320 ps, since the routing after it can lengthen their nets (eco.tcl)
+set held_slew_target 270
+
 # Delay at each mapper ready pin (eco.tcl)
 set ready_delay_cell BUFx2_ASAP7_75t_R
 
@@ -109,6 +113,9 @@ set ready_delay_cell BUFx2_ASAP7_75t_R
 # input at SS, so that they are clocked before the registers that launch
 # their inputs (cts.tcl)
 set memory_clock_advance 90
+# A tap net feeds at most this many register file buffers, so that their
+# load does not slow the registers below it (cts.tcl)
+set memory_taps_per_net  2
 # and the reset synchronizer's, so that it launches at about the mean
 set reset_clock_advance  50
 
