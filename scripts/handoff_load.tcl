@@ -20,12 +20,16 @@ set kit_names {SS slow TT typical FF fast}
 # unused outputs have no wire. Bits 91 to 81 of ctx_wr_data are a constant
 # spare field, so the partition's view gives them no arc. Each mode of the
 # top holds the partitions' clock pins of the other mode low, and their
-# views cannot show the clock muxes behind those pins.
+# views cannot show the clock muxes behind those pins. A scan chain of the
+# top may end on spine registers of that spare field, which load only the
+# partition's constant zero, so that in func the two scan inputs behind a
+# pair of such ends read as one signal (port 7 in R34).
 set harmless_messages {
     {^\[WARNING STA-9719\]}
     {^\[WARNING STA-3366\]}
     {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: u_port}
     {^\[WARNING STA-9716\] .* pin ctx_wr_data\[(8[1-9]|9[01])\] of tdec_port has no timing group}
+    {^\[WARNING STA-3792\] a model cannot know that these pins switch as one: u_port[0-7]/scan_in\[[01]\], u_port[0-7]/scan_in\[[01]\]\.}
 }
 
 # Runs one read and echoes what it printed. A failed read, or a warning or
