@@ -97,8 +97,10 @@ set scan_clock_skew    20
 # Offset at FF of the top's scan_clk register mean from the partitions', on
 # the placement's estimate, which the routed tree keeps within about 7 ps
 # (specification, section 9.3). Each step is one more root buffer at the
-# head of the later branch, about 15 ps at FF.
-set scan_offset_window {8 22}
+# head of the later branch, about 15 ps at FF. The top's registers of R34
+# spread wider than R33's, and at +9.5 ps flat skew into the top read
+# 80.6 ps at FF against 70 ps, so the window lies below R33's.
+set scan_offset_window {-14 0}
 set scan_delay_cell    BUFx24_ASAP7_75t_L
 set scan_delay_limit   40
 
