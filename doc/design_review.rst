@@ -19,7 +19,8 @@ R4-3 came up in release 1.2's comparison of the partition's views with flat
 timing. Findings R5-1 to R5-8 come from the review of the scan_clk
 distribution and of shift timing across the levels (specification, sections
 2, 9.3 and 11), by a reviewer who had no part in that plan and worked from
-the requirements and the changed sections alone. Testbench runs are named as the testbench names them, and flow
+the requirements and the changed sections alone. Case R6-1 came up after
+release 1.3, from a check of the crossing codes in the lane front end bench. Testbench runs are named as the testbench names them, and flow
 checks by their script.
 
 The findings are listed in the following table.
@@ -123,12 +124,13 @@ R3-3    A framing or profile change keeps the           minor     None in the fr
         channel's lock and descrambler state, so the              a resync of the port after such a change
         first 58 bits under the new framing can be                (section 11.5).
         wrong with no error block.
-R3-4    A shorter marker spacing written to a locked    minor     Fixed in release 1.2 by an ECO of the           marker_spacing, ECO
-        channel whose count already exceeds it lets               partition: a count at or beyond the last        sign-off of both levels
-        the count run to 2^18, passing markers as data            position is followed by position 0, so the
-        until then.                                               next block is checked (interface, section
-                                                                  11.5). The patch is made in metal alone on
-                                                                  the marker lock's spare cells.
+R3-4    A shorter marker spacing written to a locked    minor     Fixed in release 1.2: a count at or beyond the  marker_spacing, sign-off
+        channel whose count already exceeds it lets               last position is followed by position 0, so     of both levels
+        the count run to 2^18, passing markers as data            the next block is checked (interface, section
+        until then.                                               11.5). A patch of the frozen RTL, made in
+                                                                  metal alone on the marker lock's spare cells
+                                                                  in 1.2 and 1.3, and synthesized with the
+                                                                  partition since P6 (release 1.4).
 R3-5    The partition's views carried no OCV, and the   serious   Views written with the partition's OCV, and     flat timing
         top padded hold at map_ready to 15 ps, so flat            hold into the partitions repaired only to 7 ps
         timing failed setup by 33.7 ps where each                 at the top.
@@ -199,4 +201,13 @@ R5-8    The insertion budget was argued on the          note      Section 9.3 ar
         insertion alone, while the derates act on the
         clock path that the two registers of an end do
         not share.
+R6-1    A flush, or the core side out of service, set   serious   The read pointer moves one entry an edge and    lane bench: crossing code
+        a lane FIFO's read pointer to the synchronized            drains the flushed entries behind a flush       check, pause, skip and
+        write pointer in one step, so its Gray code               pointer; both pointers rest at zero until four  reset sweeps, reset with
+        changed in up to four bits at a core edge. A              cycles after the core side's reset; after an    both lanes 100 ppm fast
+        lane side sampling it could take a pointer                overflow the lane side waits for two free
+        that the core never held, see a full FIFO and             entries (specification, section 12). A patch
+        drop a block, a spurious overflow that                    of the frozen RTL, laid out as partition P6
+        restarts the resync. Only silicon would show              (release 1.4).
+        it.
 ======  ==============================================  ========  ==============================================  ==========================

@@ -30,11 +30,11 @@ and section 12 lists what is open.
 
 The block keeps the area of the outline frozen with the RTL and is twice as
 tall as wide, as the Chixoy-TDEC specification derives in section 8.1. The
-outline handed off (the top's run R32 on the partition's ECO run P5e) is listed in
+outline handed off (the top's run R34 on the partition's run P6) is listed in
 the following table, with the positions derived from the floorplan script.
 
 ==================================  ==========================
-Figure                              R32 on P5e
+Figure                              R34 on P6
 ==================================  ==========================
 block width                         267.840 um
 block height                        537.384 um
@@ -109,7 +109,7 @@ pitch of one layer, which follows from the outline, is listed in the following
 table.
 
 =====================================  ==================
-Pins                                   R32 on P5e
+Pins                                   R34 on P6
 =====================================  ==================
 lane pins, M4 or M6                    0.204 um
 mapper pins, M4 or M6                  0.200 um
@@ -225,19 +225,19 @@ parasitics.
 ==================================  ===============  ==============================  ==================
 Figure                              Limit            Measured                        Run
 ==================================  ===============  ==============================  ==================
-core_clk insertion to the           at most 595 ps   456.0 to 486.1 ps at SS         flat timing, R32
-partition registers                                                                  on P5e
-core_clk insertion to the top's     at most 595 ps   425.1 to 505.3 ps at SS         flat timing, R32
-registers                                                                            on P5e
-core_clk skew across both levels    at most 100 ps   80.2 ps at SS, 56.5 ps at FF    flat timing, R32
-                                                                                     on P5e
-lane insertion from the pin         at most 350 ps   156 / 158 ps SS, 91 / 91 FF     per-lane report
-lane skew at the capture flops      at most 80 ps    2.7 to 3.4 ps                   per-lane report
-setup at SS                         at least 0 ps    +36.4 ps partition, +27.9 ps    P5e, R32
-                                                     top, flat +21.0 ps
-hold at SS and FF, both modes       at least 0 ps    +6.1 ps partition (shift, FF),  P5e, R32
-                                                     +11.9 ps top, flat +36.3 (SS)
-                                                     and +11.1 ps (FF)
+core_clk insertion to the           at most 595 ps   408.3 to 464.8 ps at SS         flat timing, R34
+partition registers                                                                  on P6
+core_clk insertion to the top's     at most 595 ps   377.2 to 466.8 ps at SS         flat timing, R34
+registers                                                                            on P6
+core_clk skew across both levels    at most 100 ps   89.6 ps at SS, 66.2 ps at FF    flat timing, R34
+                                                                                     on P6
+lane insertion from the pin         at most 350 ps   161 / 159 ps SS, 91 / 91 FF     per-lane report
+lane skew at the capture flops      at most 80 ps    1.9 to 2.5 ps                   per-lane report
+setup at SS                         at least 0 ps    +24.4 ps partition, +0.8 ps         P6, R34
+                                                     top, flat +7.4 ps
+hold at SS and FF, both modes       at least 0 ps    +6.3 ps partition (shift, FF),  P6, R34
+                                                     +7.4 ps top, flat +28.1 (SS)
+                                                     and +10.3 ps (FF)
 ==================================  ===============  ==============================  ==================
 
 5 Power
@@ -284,10 +284,10 @@ The power figures of the layout handed off are listed in the following table.
 =================================  ==============  ============================  ==============
 Figure                             Limit           Measured                      Run
 =================================  ==============  ============================  ==============
-static drop in the top             at most 2%      1.78% VDD, 1.79% VSS          R32
-static drop in a partition         at most 1%      0.41% VDD, 0.38% VSS          P5e
-power of the block                                 429.4 mW                      R32
-power of one partition                             30.8 mW                       P5e
+static drop in the top             at most 2%      1.78% VDD, 1.78% VSS          R34
+static drop in a partition         at most 1%      0.35% VDD, 0.36% VSS          P6
+power of the block                                 430.7 mW                      R34
+power of one partition                             30.9 mW                       P6
 =================================  ==============  ============================  ==============
 
 6 M7 reserve
@@ -386,20 +386,20 @@ of ``scan_mode``.
 
 Both select pins are held by case analysis in both modes, so no mode times
 them. A flat run at SS and FF (``make check-scan-enable``) takes them as data
-instead, and the tester's rules follow from its figures on R33, which are
+instead, and the tester's rules follow from its figures on R34, which are
 listed in the following table.
 
 ===============================================  ========  ========
 Rule                                             SS        FF
 ===============================================  ========  ========
-``scan_en`` change to the next edge of any       3.36 ns   1.59 ns
+``scan_en`` change to the next edge of any       3.77 ns   1.80 ns
 clock, from its latest arrival at a scan
 enable (partitions) and a clock-gate test
-enable (2.99 ns)
-``scan_mode`` change to the next edge of any     1.14 ns   0.56 ns
+enable (3.45 ns)
+``scan_mode`` change to the next edge of any     1.17 ns   0.61 ns
 clock, from its latest arrival at a root mux
 or reset bypass select
-last ``scan_clk`` edge to a change of            0.58 ns   0.39 ns
+last ``scan_clk`` edge to a change of            0.52 ns   0.35 ns
 ``scan_en``, from its earliest arrival at the
 top's scan enables against their clock
 ===============================================  ========  ========
@@ -413,30 +413,30 @@ ends with its shift constraints, the top on the partition's views, which
 carry the arcs of both modes. Flat timing joins both levels' netlists and
 extraction and times every shift end with the top's shift constraints. The
 top drives ``scan_clk`` to the partition pins and to its root mux on a tree
-of its own, and on R33 flat timing at SS and FF reads the figures in the
+of its own, and on R34 flat timing at SS and FF reads the figures in the
 following table, with the shift constraints' 28 ps setup and 10 ps hold
 uncertainty in.
 
 =============================================  ==========  ==========
 Figure                                         SS          FF
 =============================================  ==========  ==========
-``scan_clk`` insertion, latest register        677.6 ps    429.8 ps
-skew, latest top less earliest partition       44.6 ps     67.6 ps
+``scan_clk`` insertion, latest register        661.9 ps    412.0 ps
+skew, latest top less earliest partition       35.8 ps     64.8 ps
 register
-skew, latest partition less earliest top       97.0 ps     21.5 ps
+skew, latest partition less earliest top       128.2 ps    40.3 ps
 register
-worst hold over every shift end                +36.3 ps    +6.1 ps
-``scan_in`` ports, hold                        +143.0 ps   +17.7 ps
-``scan_out`` ports, hold                       +223.2 ps   +123.3 ps
-reset removal                                  +121.1 ps   +22.2 ps
-worst setup over every shift end               +3.32 ns    +3.63 ns
+worst hold over every shift end                +28.1 ps    +8.2 ps
+``scan_in`` ports, hold                        +122.6 ps   +27.4 ps
+``scan_out`` ports, hold                       +221.4 ps   +143.9 ps
+reset removal                                  +109.7 ps   +24.9 ps
+worst setup over every shift end               +3.35 ns    +3.64 ns
 =============================================  ==========  ==========
 
 The shift budgets of every port count from the mean ``scan_clk`` arrival at
 the block's registers, as flat timing takes it. The hand-off SDC of the top
 counts from the register nearest the mean of the top's own registers, since a
-chip that reads the partitions as views sees no other register. On R33 that
-mean stands 24.8 ps before the block's at SS and 20.2 ps after it at FF, so
+chip that reads the partitions as views sees no other register. On R34 that
+mean stands 34.6 ps before the block's at SS and 12.5 ps after it at FF, so
 the top's SDC makes the hold budget 20 ps harder at the inputs that the top's
 registers capture and 30 ps harder at the outputs that they launch, and a
 chip that times the block from its views keeps every port within its budget
@@ -485,12 +485,15 @@ flops are scan flops on the core_clk tree and in the chains. The kinds,
 counts and places are given in the Chixoy-TDEC specification, sections 8.4
 and 8.5.
 
-Release 1.2 is such a change. The fix of review item R3-4 (interface,
-section 11.5) is wired into 54 of the marker lock's spares in metal and vias
-alone, with no cell added, moved, resized or removed, and 113 nets routed
-again. The partition's base layers, pins, pin order, outline and clock tree
-are those of the base layout P5, and the top's database is unchanged. The
-views handed off are the ECO partition's, and the top is timed with them.
+Release 1.2 made such a change: the fix of review item R3-4 (interface,
+section 11.5) was wired into 54 of the marker lock's spares in metal and vias
+alone. Release 1.4 mends the lane FIFO's read pointer (review item R6-1),
+which needs ten flops beside the FIFOs' read side, more than any spare group
+holds and 53 um or more from the nearest. The partition is therefore laid
+out again from the patched RTL, with both fixes synthesized, as run P6 in
+the same outline, pins and pin order. Its spare groups are all free again.
+The top is laid out again on P6's views (R34), and the views handed off are
+P6's.
 
 12 Items not signed off
 =======================
@@ -501,21 +504,22 @@ table.
 =========================  =====================================================  ==============
 Item                       Figure and cause                                       Run
 =========================  =====================================================  ==============
-sign-off verdict           ECO partition SIGNOFF PASS. Top on its views SIGNOFF   P5e, R33
+sign-off verdict           partition SIGNOFF PASS. Top on its views SIGNOFF       P6, R34
                            OPEN: 27 checks pass, and the two lane-pin items stay
                            open as tool rows, so the top fails the release bars.
-abutted lane pins          sign-off cannot see the partition's port buffer        R33
+abutted lane pins          sign-off cannot see the partition's port buffer        R34
                            behind the 4,256 lane pins, nor give their wires
                            parasitics. The project's lane buffer check and
                            flat timing stand in.
-views against flat timing  the top reads map_ready hold up to 12.6 ps and         R33, P5e
-                           lane hold 8.2 ps kinder than flat timing in func,
-                           and the port classes up to 28.5 ps kinder in
-                           shift, where it counts from its own registers
-                           (section 9); flat timing is their figure
-thin margins               partition hold +6.1 ps and top hold +5.5 ps (shift,    P5e, R33
-                           FF); scan_clk skew into the top 67.6 ps against
-                           70 ps at FF
+views against flat timing  the top reads map_ready setup 8.4 ps and lane hold     R34, P6
+                           7.3 ps kinder than flat timing in func, and the
+                           port classes up to 34.8 ps kinder in shift, where
+                           it counts from its own registers (section 9);
+                           flat timing is their figure
+thin margins               flat setup +7.4 ps at SS (map6_ready), partition       P6, R34
+                           hold +6.3 ps and top hold +7.4 ps (shift, FF);
+                           scan_clk skew into the top 64.8 ps against 70 ps
+                           at FF
 map outputs at the top     the top's own setup reads the map outputs about 51 ps  R27
                            kinder than flat timing (section 4.4); flat timing
                            is their figure

@@ -458,8 +458,10 @@ first data block leaves as error blocks.
 
 A block is dropped, and counted as a drop of its lane, when it overflows the
 FIFO, when it is flushed or discarded by a resync, or when it reaches the FIFO
-head before the initialization sweep has ended. A block that arrives while its
-lane or the core is in reset is not a drop.
+head before the initialization sweep has ended. After an overflow, the lane
+side takes its FIFO as full until it sees two entries free, so the blocks that
+arrive in between overflow too. A block that arrives while its lane or the
+core is in reset is not a drop.
 
 7.5 Mapper pauses
 -----------------

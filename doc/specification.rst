@@ -89,7 +89,8 @@ Unit                 Function
 lane capture         264 flops per lane on the lane clock, in a column at the
                      west edge
 crossing FIFO        LANE_FIFO_DEPTH entries of 264 bits per lane, Gray-coded
-                     pointers through two-flop synchronizers
+                     pointers through two-flop synchronizers, each moving one
+                     entry at an edge of its own clock (section 12)
 holding register     two words per lane on core_clk, so that a lane never waits
                      for its partner to free a FIFO slot
 pair read            takes one block from each holding register, checks cws and
@@ -391,30 +392,30 @@ The partition carries five groups of spare cells, so that a late functional
 fix can be made in metal alone. Each group stands beside the logic that such
 a fix is most likely to change, at the mean location of its anchor cells,
 which are found by the names of their registers or nets. The groups are
-listed in the following table, with their place in run P5.
+listed in the following table, with their place in run P6.
 
 ========  ==================================  ================================  ==========  ============================
 Group     Anchor cells                        Kinds and counts                  Place (um)  Sized for
 ========  ==================================  ================================  ==========  ============================
-lock      on ``u_pipe.u_lock.count[*]``,      LVT: INVx1 35, NAND2x1 3,         x 211-216,  the 18-bit compare
-          ``spacing_last[*]`` and ``wrap_a``  NOR2x1 3, AOI21x1 8, OAI21x1 7,   y 15-19     ``count >= spacing_last``
-          (118 cells)                         AOI22x1 5, OAI22x1 9, AO22x1 9,               (design review, R3-4) and
+lock      on ``u_pipe.u_lock.count[*]``,      LVT: INVx1 35, NAND2x1 3,         x 213-218,  the 18-bit compare
+          ``spacing_last[*]`` and ``wrap_a``  NOR2x1 3, AOI21x1 8, OAI21x1 7,   y 9-13      ``count >= spacing_last``
+          (117 cells)                         AOI22x1 5, OAI22x1 9, AO22x1 9,               (design review, R3-4) and
                                               XOR2x1 2, XNOR2x1 2, BUFx2 2,                 one 3-bit threshold compare
                                               SDFHx1 2 (87)
-settings  ``u_pipe.u_settings.*`` (348)       INVx1 8, NAND2x1 3, NOR2x1 2,     x 176-178,  a 3-bit threshold decode and
-                                              AOI21x1 3, OAI21x1 2, AOI22x1 3,  y 17-21     two load enables
+settings  ``u_pipe.u_settings.*`` (348)       INVx1 8, NAND2x1 3, NOR2x1 2,     x 178-180,  a 3-bit threshold decode and
+                                              AOI21x1 3, OAI21x1 2, AOI22x1 3,  y 10-13     two load enables
                                               OAI22x1 1, AO22x1 2, XOR2x1 1,
                                               XNOR2x1 1, BUFx2 1, SDFHx1 3
                                               (30)
-deltas    ``u_pipe.u_deltas.*`` (685)         INVx1 7, NAND2x1 7, NOR2x1 3,     x 226-229,  two counter bits and a load
-                                              AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 24-27     enable
+deltas    ``u_pipe.u_deltas.*`` (685)         INVx1 7, NAND2x1 7, NOR2x1 3,     x 219-222,  two counter bits and a load
+                                              AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 33-36     enable
                                               AO22x1 3, XOR2x1 2, XNOR2x1 1,
                                               BUFx2 1, SDFHx1 4 (32)
-status    ``u_front.pstat_*``,                INVx1 4, NAND2x1 4, NOR2x1 2,     x 138-141,  a counter bit and a load
-          ``u_front.drop_backlog*`` (18)      AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 10-13     enable
+status    ``u_front.pstat_*``,                INVx1 4, NAND2x1 4, NOR2x1 2,     x 131-133,  a counter bit and a load
+          ``u_front.drop_backlog*`` (18)      AOI21x1 1, OAI21x1 1, AOI22x1 2,  y 8-11      enable
                                               AO22x1 2, XOR2x1 1, XNOR2x1 1,
                                               BUFx2 1, SDFHx1 3 (22)
-skid      ``u_pipe.u_skid.control*``,         INVx1 3, NAND2x1 3, NOR2x1 2,     x 218-220,  two load enables on the skid
+skid      ``u_pipe.u_skid.control*``,         INVx1 3, NAND2x1 3, NOR2x1 2,     x 225-227,  two load enables on the skid
           ``u_pipe.u_skid.valid*`` (10)       AOI21x1 1, OAI21x1 1, AOI22x1 3,  y 44-46     control
                                               AO22x1 1, XOR2x1 1, BUFx2 1,
                                               SDFHx1 3 (19)
@@ -776,7 +777,7 @@ at each corner. Where the two differ, the top pads an end that flat timing
 finds met or leaves one that flat timing finds short. With ``o`` between
 -60 and 0 ps at SS, every choice leaves about 55 ps of difference at one
 corner or the other, and the layout takes it as about -25 ps at SS and
-+20 ps at FF (R33). The top's shift constraints therefore make the hold
++20 ps at FF (R33), or -35 ps and +13 ps (R34). The top's shift constraints therefore make the hold
 budget 20 ps harder at the inputs that its own registers capture and 30 ps
 harder at the outputs that they launch, in the sessions that read the
 partitions as views. Flat timing takes the budgets as they stand.
@@ -785,9 +786,12 @@ The top's scan_clk distribution is built in its clock tree stage. The
 branch to the partitions is a tree balanced among the eight pins, the branch
 to the mux a buffered run up the spine, and both start at buffers beside the
 block pin. The mux branch is then given more root buffers, one at a time,
-until the offset at FF on the placement's estimate lies between +8 and
-+22 ps. Each buffer moves it by about 15 ps at FF and 29 ps at SS, and R33
-took two.
+until the offset at FF on the placement's estimate lies between -14 and
+0 ps. Each buffer moves it by about 15 ps at FF and 29 ps at SS. R33 aimed
+at +8 to +22 ps and took two. The top's registers of R34 spread wider than
+the first table's (flat core_clk skew across both levels 89 ps at SS, where
+R33 read 70 ps), and at +9.5 ps flat skew into the top read 80.6 ps at FF
+against its budget of 70 ps, so R34 aims lower and takes two as well.
 
 10 Power grid
 =============
@@ -889,9 +893,25 @@ one cycle of margin over the 5-cycle steady state. Depth 5 still drops blocks
 in 11 of 40 phase relations of 74% bursts with lane clocks 100 ppm apart, and
 depth 4 at full rate in all of them.
 
+A Gray code is safe through a two-flop synchronizer only if it changes in one
+bit at a time, so each pointer moves by one entry at most at an edge of its
+own clock while the side that samples it is out of reset. A flush, and the
+core side out of service, drop every entry up to the synchronized write
+pointer at once: a flush pointer on the core side takes that bound, and the
+read pointer then drains the dropped entries one at each core edge without
+passing them on, the head becoming visible once it has caught up. Until four
+core cycles after the core side leaves reset, both pointers rest at zero,
+which they took while the lane side was in reset too, so that a write pointer
+from before the reset is never followed. Draining frees one entry a cycle, no
+faster than a full-rate lane fills one, so a FIFO that overflowed at full rate
+would go on with no spare entry. After an overflow the lane side therefore
+takes the FIFO as full until it sees two entries free, which brings it back
+to the margin of an unbroken stream. The lane front end bench checks every
+crossing code for steps of more than one bit.
+
 LANE_FIFO_DEPTH is 6, the only depth in the accepted range of 4 to 6 that
 carries the full rate. The lane front end then holds about 4,800 flops per port
-(per lane 264 capture, 1,584 storage and 528 holding flops, and about 45 for
+(per lane 264 capture, 1,584 storage and 528 holding flops, and about 50 for
 control), with a 6:1 read multiplexer of 264 bits per lane. At this depth
 synthesis gives 33,036 cells for a partition, of which 11,105 are registers, so
 the estimate of 25,000 cells is corrected to about 33,000.
@@ -1034,4 +1054,6 @@ tdec_top (the block)   267.840 x 537.384       143,933
 =====================  ======================  ==========================
 
 The block's die area is therefore about 0.144 mm2. A later change of the RTL
-goes through an ECO, with the frozen RTL and scripts kept as they are.
+is a patch on the frozen RTL. It is made as an ECO where the spare cells can
+carry it (R3-4 in release 1.2), and otherwise by a new partition run from the
+patched RTL in the frozen outline (R6-1, run P6 in release 1.4).

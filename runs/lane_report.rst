@@ -15,23 +15,23 @@ flops, and the skew across those flops.
 1 Run
 =====
 
-The figures were taken by ``make check-lanes`` at commit 14cd85b with local
+The figures were taken by ``make check-lanes`` at commit cfd4e4d with local
 changes. The files that it read are listed in the following table.
 
-=======================  ==============================================  ============  ================
-Input                    File                                            SHA-256       Modified, UTC
-=======================  ==============================================  ============  ================
-partition layout         build/signoff/tdec_port_eco/layout/final.def    f6ddd2eac03e  2026-12-23 00:55
-partition constraints    constraints/tdec_port_func.sdc                  1b1d87e3d2c1  2026-12-22 21:29
-partition parasitics SS  build/signoff/tdec_port_eco/parasitics/SS.spef  a94032e62f6c  2026-12-23 00:56
-partition parasitics FF  build/signoff/tdec_port_eco/parasitics/FF.spef  a94032e62f6c  2026-12-23 00:56
-top layout               build/signoff/tdec_top/layout/final.def         4b5cbb479dad  2026-12-23 00:10
-partition abstract       build/tdec_port_eco/tdec_port.lef               41e83b6e19e8  2026-12-23 00:21
-partition view SS        build/tdec_port_eco/tdec_port_slow.lib          c709cdb6c6bd  2026-12-23 00:21
-partition view FF        build/tdec_port_eco/tdec_port_fast.lib          528b8847675d  2026-12-23 00:22
-top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef       92d36468b2e3  2026-12-23 00:11
-top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef       92d36468b2e3  2026-12-23 00:11
-=======================  ==============================================  ============  ================
+=======================  ==========================================  ============  ================
+Input                    File                                        SHA-256       Modified, UTC
+=======================  ==========================================  ============  ================
+partition layout         build/signoff/tdec_port/layout/final.def    03329f777338  2026-12-24 02:11
+partition constraints    constraints/tdec_port_func.sdc              1b1d87e3d2c1  2026-12-24 00:44
+partition parasitics SS  build/signoff/tdec_port/parasitics/SS.spef  79ae70be6968  2026-12-24 02:12
+partition parasitics FF  build/signoff/tdec_port/parasitics/FF.spef  79ae70be6968  2026-12-24 02:12
+top layout               build/signoff/tdec_top/layout/final.def     72ca11b6d5d4  2026-12-24 04:12
+partition abstract       build/tdec_port/tdec_port.lef               a6e5998ccb17  2026-12-24 01:21
+partition view SS        build/tdec_port/tdec_port_slow.lib          f0678069deb5  2026-12-24 01:21
+partition view FF        build/tdec_port/tdec_port_fast.lib          e71c69f2bb84  2026-12-24 01:21
+top parasitics SS        build/signoff/tdec_top/parasitics/SS.spef   db067f57c723  2026-12-24 04:12
+top parasitics FF        build/signoff/tdec_top/parasitics/FF.spef   db067f57c723  2026-12-24 04:12
+=======================  ==========================================  ============  ================
 
 2 Figures by level
 ==================
@@ -60,10 +60,10 @@ The partition's figures are listed in the following table, in ps.
 ====  ======  =====  ====  =========  ====  =====
 Lane  Corner  Setup  Hold  Insertion  Skew  Flops
 ====  ======  =====  ====  =========  ====  =====
-A     SS      249.6  82.1  156.0      3.1   264
-B     SS      282.5  79.0  157.9      2.7   264
-A     FF      421.1  23.1  90.7       3.4   264
-B     FF      423.8  24.3  90.9       2.9   264
+A     SS      254.2  69.1  160.9      1.9   264
+B     SS      279.6  95.8  158.5      2.4   264
+A     FF      429.7  13.4  90.9       2.2   264
+B     FF      428.8  31.6  90.6       2.5   264
 ====  ======  =====  ====  =========  ====  =====
 
 The top's wires from each lane pin to its partition pin are listed in the
@@ -116,38 +116,38 @@ most 80 ps across the 264 capture flops of a lane.
 ====  ====  ====  ======  =====  ====  =========  ====  =======
 Lane  Port  Side  Corner  Setup  Hold  Insertion  Skew  Verdict
 ====  ====  ====  ======  =====  ====  =========  ====  =======
-0     0     A     SS      249.6  82.1  156.0      3.1   PASS
-1     0     B     SS      282.5  79.0  157.9      2.7   PASS
-2     1     A     SS      249.6  82.1  156.0      3.1   PASS
-3     1     B     SS      282.5  79.0  157.9      2.7   PASS
-4     2     A     SS      249.6  82.1  156.0      3.1   PASS
-5     2     B     SS      282.5  79.0  157.9      2.7   PASS
-6     3     A     SS      249.6  82.1  156.0      3.1   PASS
-7     3     B     SS      282.5  79.0  157.9      2.7   PASS
-8     4     A     SS      249.6  82.1  156.0      3.1   PASS
-9     4     B     SS      282.5  79.0  157.9      2.7   PASS
-10    5     A     SS      249.6  82.1  156.0      3.1   PASS
-11    5     B     SS      282.5  79.0  157.9      2.7   PASS
-12    6     A     SS      249.6  82.1  156.0      3.1   PASS
-13    6     B     SS      282.5  79.0  157.9      2.7   PASS
-14    7     A     SS      249.6  82.1  156.0      3.1   PASS
-15    7     B     SS      282.5  79.0  157.9      2.7   PASS
-0     0     A     FF      421.1  23.1  90.7       3.4   PASS
-1     0     B     FF      423.8  24.3  90.9       2.9   PASS
-2     1     A     FF      421.1  23.1  90.7       3.4   PASS
-3     1     B     FF      423.8  24.3  90.9       2.9   PASS
-4     2     A     FF      421.1  23.1  90.7       3.4   PASS
-5     2     B     FF      423.8  24.3  90.9       2.9   PASS
-6     3     A     FF      421.1  23.1  90.7       3.4   PASS
-7     3     B     FF      423.8  24.3  90.9       2.9   PASS
-8     4     A     FF      421.1  23.1  90.7       3.4   PASS
-9     4     B     FF      423.8  24.3  90.9       2.9   PASS
-10    5     A     FF      421.1  23.1  90.7       3.4   PASS
-11    5     B     FF      423.8  24.3  90.9       2.9   PASS
-12    6     A     FF      421.1  23.1  90.7       3.4   PASS
-13    6     B     FF      423.8  24.3  90.9       2.9   PASS
-14    7     A     FF      421.1  23.1  90.7       3.4   PASS
-15    7     B     FF      423.8  24.3  90.9       2.9   PASS
+0     0     A     SS      254.2  69.1  160.9      1.9   PASS
+1     0     B     SS      279.6  95.8  158.5      2.4   PASS
+2     1     A     SS      254.2  69.1  160.9      1.9   PASS
+3     1     B     SS      279.6  95.8  158.5      2.4   PASS
+4     2     A     SS      254.2  69.1  160.9      1.9   PASS
+5     2     B     SS      279.6  95.8  158.5      2.4   PASS
+6     3     A     SS      254.2  69.1  160.9      1.9   PASS
+7     3     B     SS      279.6  95.8  158.5      2.4   PASS
+8     4     A     SS      254.2  69.1  160.9      1.9   PASS
+9     4     B     SS      279.6  95.8  158.5      2.4   PASS
+10    5     A     SS      254.2  69.1  160.9      1.9   PASS
+11    5     B     SS      279.6  95.8  158.5      2.4   PASS
+12    6     A     SS      254.2  69.1  160.9      1.9   PASS
+13    6     B     SS      279.6  95.8  158.5      2.4   PASS
+14    7     A     SS      254.2  69.1  160.9      1.9   PASS
+15    7     B     SS      279.6  95.8  158.5      2.4   PASS
+0     0     A     FF      429.7  13.4  90.9       2.2   PASS
+1     0     B     FF      428.8  31.6  90.6       2.5   PASS
+2     1     A     FF      429.7  13.4  90.9       2.2   PASS
+3     1     B     FF      428.8  31.6  90.6       2.5   PASS
+4     2     A     FF      429.7  13.4  90.9       2.2   PASS
+5     2     B     FF      428.8  31.6  90.6       2.5   PASS
+6     3     A     FF      429.7  13.4  90.9       2.2   PASS
+7     3     B     FF      428.8  31.6  90.6       2.5   PASS
+8     4     A     FF      429.7  13.4  90.9       2.2   PASS
+9     4     B     FF      428.8  31.6  90.6       2.5   PASS
+10    5     A     FF      429.7  13.4  90.9       2.2   PASS
+11    5     B     FF      428.8  31.6  90.6       2.5   PASS
+12    6     A     FF      429.7  13.4  90.9       2.2   PASS
+13    6     B     FF      428.8  31.6  90.6       2.5   PASS
+14    7     A     FF      429.7  13.4  90.9       2.2   PASS
+15    7     B     FF      428.8  31.6  90.6       2.5   PASS
 ====  ====  ====  ======  =====  ====  =========  ====  =======
 
 Every lane meets its limits at SS and FF.

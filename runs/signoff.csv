@@ -14,17 +14,17 @@ tdec_port,synth_cells,32922
 tdec_port,timed_endpoints,45875
 tdec_port,wire_length_um,357818
 tdec_top,bench_blocks_per_cycle,16
-tdec_top,cell_area_um2,5459.38
+tdec_top,cell_area_um2,5436.53
 tdec_top,core_area_um2,143042
 tdec_top,die_area_um2,143933
 tdec_top,die_aspect,2.00636
 tdec_top,excepted_endpoints,54
 tdec_top,exceptions,10
-tdec_top,hold_slack_ns,0.005547
+tdec_top,hold_slack_ns,0.007404
 tdec_top,max_delays_ns,0.941
 tdec_top,period_ns,0.941
-tdec_top,power_mw,430.042
-tdec_top,setup_slack_ns,0.030153
-tdec_top,synth_cells,23123
+tdec_top,power_mw,430.748
+tdec_top,setup_slack_ns,0.000779
+tdec_top,synth_cells,23250
 tdec_top,timed_endpoints,47077
-tdec_top,wire_length_um,602940
+tdec_top,wire_length_um,611958

@@ -21,6 +21,9 @@ P3   final    +23.8      0    +35.0    +9.5     +6.0        0         0    7,246
 P4   final    +40.2      0    +33.4    +10.3    +10.3       0         0    6,988 um2   2:1 outline, lane fences, SIGNOFF PASS
 P5   final    +39.3      0    +36.4    +11.6    +10.3       0         0    7,011 um2   spares and kept lock nets, SIGNOFF PASS
 P5e  ECO      +26.2      0    +36.4    +11.6    +10.3       0         0    7,011 um2   R3-4 on 54 spares, 113 nets again, PASS
+P6a  route    n/a        n/a  n/a      n/a      n/a         0         426  n/a         patched RTL; lane A's write muxes mapped
+                                                                                       as INV and AO32, congestion 7,295, stopped
+P6   final    +25.0      0    +29.8    +11.5    +11.1       0         0    7,006 um2   patched RTL (R3-4, R6-1), SIGNOFF PASS
 ===  =======  =========  ===  =======  =======  ==========  ========  ===  ==========  ========================================
 
 2 Top tdec_top
@@ -74,6 +77,11 @@ R33d  ECO on final, flat          n/a        n/a      n/a      n/a       0      
 R33e  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     no ready BUFx12f; flat setup -3.5 ps
 R33f  ECO on final, flat          n/a        n/a      n/a      n/a       0      n/a     two steps; flat read the harder budgets, -1.6 ps
 R33   ECO on final, whole s-off   +26.7      0        +16.1    0         0      40,545  BUFx2 ready delay; OPEN on tool rows alone
+R34a  ECO on final, whole s-off   +11.4      0        +16.1    0         0      41,842  on P6; lane bit 4 buffered, routing check fails
+R34b  ECO on final, whole s-off   +11.4      0        +15.9    0         0      41,825  lane nets held; flat core_clk skew 103.5 ps
+R34c  ECO on final, whole s-off   +15.4      0        +15.9    0         0      n/a     two files a tap; select inverter slew 339 ps
+R34d  ECO on final, flat          +15.4      0        +15.9    0         0      n/a     held trees to 270 ps; flat skew into top 80.6
+R34   ECO on final, whole s-off   +0.0       0        +15.9    0         0      39,009  offset window -14 to 0 ps; OPEN on tool rows
 ====  ==========================  =========  =======  =======  ========  =====  ======  ==================================================
 
 The release runs, each one ``make signoff SIGNOFF_FLAGS=--release`` from a
